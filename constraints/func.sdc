@@ -66,6 +66,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks transport_clk] -to $w
 set_false_path -hold -from [get_clocks transport_clk] -to $write_pointer_sync
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
+# reset requests and their acknowledgements, single bits whose round trip only needs a bound
+set core_handshake_sync [get_pins -of_objects [get_cells {u_stream_input.u_transport_reset_sync.first_stage* u_stream_input.u_core_acknowledge_sync.first_stage*}] -filter "direction == input && name == D"]
+set transport_handshake_sync [get_pins -of_objects [get_cells {u_stream_input.u_core_reset_sync.first_stage* u_stream_input.u_transport_acknowledge_sync.first_stage*}] -filter "direction == input && name == D"]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks transport_clk] -to $core_handshake_sync
+set_false_path -hold -from [get_clocks transport_clk] -to $core_handshake_sync
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $transport_handshake_sync
+set_false_path -hold -from [get_clocks core_clk] -to $transport_handshake_sync
 # fifo words are read only after their write pointer has passed the synchronizer, within the same bound as the pointer
 set_max_delay 1111 -ignore_clock_latency -from [get_cells {u_stream_input.entries*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_stream_input.entries*}] -to [get_clocks core_clk]

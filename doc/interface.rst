@@ -399,8 +399,15 @@ Where requests meet on one resource
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in each clock domain. While the transport domain
-sees either reset, ``s_axis_tready`` is low. While the core is in reset, ``m_axis_tvalid`` is low.
+Each reset is asserted asynchronously in its own clock domain and released synchronously. The other domain sees it
+through a two-flop synchronizer, so there it is asserted and released on its own clock edges. A reset pulse of any
+width takes effect in both domains, because the domain that is reset keeps signalling the reset to the other domain
+until the other domain has acknowledged it. While the transport domain sees either reset, ``s_axis_tready`` is low.
+It is low at the latest from the third rising edge of ``transport_clk`` after the second rising edge of ``core_clk``
+that follows the assertion of ``core_rst_n``, and at once when ``transport_rst_n`` is asserted. While the core is in
+reset, ``m_axis_tvalid`` is low. Beats that are taken after ``core_rst_n`` is asserted and before ``s_axis_tready``
+falls are lost with the rest of their packet, so the source must not offer the first beat of its next packet before
+``s_axis_tready`` has been low in a cycle after the reset was asserted.
 
 A core reset alone clears the input buffer on both sides, the frame buffer state, every unit of the core, the
 table-valid flag, the slot map (to its default), the delay-valid flags and the packet sequence number. Macro contents

@@ -31,8 +31,7 @@ module audio_decoder #(
     // resets
     logic core_reset_n;
     logic transport_reset_n;
-    logic core_reset_transport_n;
-    logic transport_reset_core_n;
+    logic transport_reset_seen;
 
     reset_sync u_core_reset (
         .clk      (core_clk),
@@ -45,24 +44,6 @@ module audio_decoder #(
         .rst_n_in (transport_rst_n),
         .rst_n_out(transport_reset_n)
     );
-
-    reset_sync u_core_reset_transport (
-        .clk      (transport_clk),
-        .rst_n_in (core_rst_n),
-        .rst_n_out(core_reset_transport_n)
-    );
-
-    reset_sync u_transport_reset_core (
-        .clk      (core_clk),
-        .rst_n_in (transport_rst_n),
-        .rst_n_out(transport_reset_core_n)
-    );
-
-    logic fifo_write_rst_n;
-    logic fifo_read_rst_n;
-
-    assign fifo_write_rst_n = transport_reset_n & core_reset_transport_n;
-    assign fifo_read_rst_n = core_reset_n & transport_reset_core_n;
 
     // unit clocks
     logic enable_config;
@@ -140,10 +121,11 @@ module audio_decoder #(
     logic        fifo_last;
 
     stream_input u_stream_input (
-        .transport_clk(transport_clk),
-        .write_rst_n  (fifo_write_rst_n),
-        .core_clk     (core_clk),
-        .read_rst_n   (fifo_read_rst_n),
+        .transport_clk       (transport_clk),
+        .transport_reset_n   (transport_reset_n),
+        .core_clk            (core_clk),
+        .core_reset_n        (core_reset_n),
+        .transport_reset_seen(transport_reset_seen),
         .s_axis_tdata (s_axis_tdata),
         .s_axis_tuser (s_axis_tuser),
         .s_axis_tlast (s_axis_tlast),
@@ -188,7 +170,7 @@ module audio_decoder #(
     frame_store u_frame_store (
         .clk               (core_clk),
         .rst_n             (core_reset_n),
-        .transport_in_reset(!transport_reset_core_n),
+        .transport_in_reset(transport_reset_seen),
         .fifo_valid        (fifo_valid),
         .fifo_ready        (fifo_ready),
         .fifo_data         (fifo_data),

@@ -1,8 +1,9 @@
 module stream_input (
     input  logic        transport_clk,
-    input  logic        write_rst_n,
+    input  logic        transport_reset_n,
     input  logic        core_clk,
-    input  logic        read_rst_n,
+    input  logic        core_reset_n,
+    output logic        transport_reset_seen,
 
     input  logic [31:0] s_axis_tdata,
     input  logic [1:0]  s_axis_tuser,
@@ -36,6 +37,93 @@ module stream_input (
     logic                    empty;
     logic                    load;
     logic [POINTER_BITS-1:0] read_binary_next;
+    logic                    write_rst_n;
+    logic                    read_rst_n;
+
+    // reset handshake
+    // each domain sees the other's reset only through a synchronizer, so a reset is held towards the other domain
+    // until that domain has acknowledged it. a new reset while the last release is still unacknowledged is kept
+    // pending, because an acknowledgement that is still high may be older than the new reset.
+    logic core_reset_request;
+    logic core_reset_release;
+    logic core_reset_pending;
+    logic core_reset_seen;
+    logic core_reset_acknowledge;
+    logic transport_reset_request;
+    logic transport_reset_release;
+    logic transport_reset_pending;
+    logic transport_reset_acknowledge;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset_release && core_reset_acknowledge) begin
+            core_reset_request <= 1'b0;
+            core_reset_pending <= core_reset_pending | !core_reset_n;
+        end else if (!core_reset_n) begin
+            core_reset_request <= 1'b1;
+            core_reset_release <= 1'b0;
+            core_reset_pending <= 1'b0;
+        end else if (core_reset_release) begin
+            core_reset_request <= core_reset_pending;
+            core_reset_release <= 1'b0;
+            core_reset_pending <= 1'b0;
+        end else if (core_reset_request && core_reset_acknowledge) begin
+            core_reset_request <= 1'b0;
+            core_reset_release <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge transport_clk) begin
+        if (transport_reset_release && transport_reset_acknowledge) begin
+            transport_reset_request <= 1'b0;
+            transport_reset_pending <= transport_reset_pending | !transport_reset_n;
+        end else if (!transport_reset_n) begin
+            transport_reset_request <= 1'b1;
+            transport_reset_release <= 1'b0;
+            transport_reset_pending <= 1'b0;
+        end else if (transport_reset_release) begin
+            transport_reset_request <= transport_reset_pending;
+            transport_reset_release <= 1'b0;
+            transport_reset_pending <= 1'b0;
+        end else if (transport_reset_request && transport_reset_acknowledge) begin
+            transport_reset_request <= 1'b0;
+            transport_reset_release <= 1'b1;
+        end
+    end
+
+    // requests are cleared by the receiving domain's own reset, so that power-up needs only both resets asserted
+    sync_cell u_core_reset_sync (
+        .clk  (transport_clk),
+        .rst_n(transport_reset_n),
+        .d    (core_reset_request),
+        .q    (core_reset_seen)
+    );
+
+    sync_cell u_transport_reset_sync (
+        .clk  (core_clk),
+        .rst_n(core_reset_n),
+        .d    (transport_reset_request),
+        .q    (transport_reset_seen)
+    );
+
+    sync_cell u_core_acknowledge_sync (
+        .clk  (core_clk),
+        .rst_n(1'b1),
+        .d    (core_reset_seen),
+        .q    (core_reset_acknowledge)
+    );
+
+    sync_cell u_transport_acknowledge_sync (
+        .clk  (transport_clk),
+        .rst_n(1'b1),
+        .d    (transport_reset_seen),
+        .q    (transport_reset_acknowledge)
+    );
+
+    // each side of the buffer stays clear until both domains have released and acknowledged
+    assign write_rst_n = transport_reset_n & !transport_reset_request & !transport_reset_release & !transport_reset_pending
+                         & !core_reset_seen;
+    assign read_rst_n = core_reset_n & !core_reset_request & !core_reset_release & !core_reset_pending
+                        & !transport_reset_seen;
 
     // write side
     sync_cell #(

@@ -64,12 +64,22 @@ scheme = "qualified"
 from = ["u_stream_input.entries"]
 reason = "fifo words are read only after the synchronized write pointer has passed them"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_input.core_reset_request", "u_stream_input.transport_reset_seen"]
+reason = "core reset request into the transport domain, and the core's copy of the transport reset request back as its acknowledgement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_input.transport_reset_request", "u_stream_input.core_reset_seen"]
+reason = "transport reset request into the core domain, and the transport's copy of the core reset request back as its acknowledgement"
+
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "transport_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in its own domain, and reaches the other domain only through the request handshake"
 
 [[crossing]]
 scheme = "other"

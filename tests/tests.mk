@@ -2,7 +2,7 @@
 
 FUNCTION_DIR = build/function
 
-.PHONY: function units cases cases-check
+.PHONY: function units cases cases-check reset_domains
 
 # lock, design description, the twelve testbench runs, coverage and the mutants
 function:
@@ -25,4 +25,8 @@ cases-check:
 	mkdir -p build/cases
 	python3 -m model.cases --out build/cases
 	python3 -m model.table_rom build/cases/table.in
-	diff -r -x README.rst tests/cases build/cases
+	diff -r -x README.rst -x reset_domains tests/cases build/cases
+
+# no reset pin may reach a register or output of the other clock domain without a synchronizer
+reset_domains:
+	tests/reset_domains/run.sh

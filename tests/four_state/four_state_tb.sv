@@ -127,7 +127,9 @@ module four_state_tb;
     always @(negedge core_clk) begin
         if (checking) begin
             check("core_reset_n unknown", $isunknown(dut.core_reset_n));
-            check("transport_reset_core_n unknown", $isunknown(dut.transport_reset_core_n));
+            check("transport_reset_seen unknown", $isunknown(dut.transport_reset_seen));
+            check("core reset acknowledgement unknown", $isunknown(dut.u_stream_input.core_reset_acknowledge));
+            check("core reset request unknown", $isunknown({dut.u_stream_input.core_reset_request, dut.u_stream_input.core_reset_release, dut.u_stream_input.core_reset_pending}));
             check("enable_config unknown", $isunknown(dut.enable_config));
             check("enable_parser unknown", $isunknown(dut.enable_parser));
             check("enable_exponent unknown", $isunknown(dut.enable_exponent));
@@ -151,7 +153,9 @@ module four_state_tb;
     always @(negedge transport_clk) begin
         if (checking) begin
             check("transport_reset_n unknown", $isunknown(dut.transport_reset_n));
-            check("core_reset_transport_n unknown", $isunknown(dut.core_reset_transport_n));
+            check("core reset seen unknown", $isunknown(dut.u_stream_input.core_reset_seen));
+            check("transport reset acknowledgement unknown", $isunknown(dut.u_stream_input.transport_reset_acknowledge));
+            check("transport reset request unknown", $isunknown({dut.u_stream_input.transport_reset_request, dut.u_stream_input.transport_reset_release, dut.u_stream_input.transport_reset_pending}));
         end
     end
 

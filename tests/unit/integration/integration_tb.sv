@@ -103,10 +103,16 @@ module integration_tb;
         end
     end
 
-    // sampled just after the edge, so a reset asserted at the edge has reached the port
+    // sampled just after the edge, so a reset asserted at the edge has reached the port. a core reset reaches the
+    // transport domain through a synchronizer, so it has until the fourth transport edge
+    int core_reset_edges = 0;
+    always @(posedge transport_clk) begin
+        core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+    end
+
     always @(negedge transport_clk) begin
         #0.1;
-        if ((!core_rst_n || !transport_rst_n) && s_axis_tready !== 1'b0) begin
+        if ((core_reset_edges >= 4 || !transport_rst_n) && s_axis_tready !== 1'b0) begin
             fail("s_axis_tready high in reset");
         end
     end

@@ -19,24 +19,17 @@ module stream_input_tb;
 
     logic core_reset_n;
     logic transport_reset_n;
-    logic core_reset_transport_n;
-    logic transport_reset_core_n;
-    logic write_rst_n;
-    logic read_rst_n;
+    logic transport_reset_seen;
 
     reset_sync u_core_reset (.clk(core_clk), .rst_n_in(core_rst_n), .rst_n_out(core_reset_n));
     reset_sync u_transport_reset (.clk(transport_clk), .rst_n_in(transport_rst_n), .rst_n_out(transport_reset_n));
-    reset_sync u_core_reset_transport (.clk(transport_clk), .rst_n_in(core_rst_n), .rst_n_out(core_reset_transport_n));
-    reset_sync u_transport_reset_core (.clk(core_clk), .rst_n_in(transport_rst_n), .rst_n_out(transport_reset_core_n));
-
-    assign write_rst_n = transport_reset_n & core_reset_transport_n;
-    assign read_rst_n = core_reset_n & transport_reset_core_n;
 
     stream_input dut (
-        .transport_clk(transport_clk),
-        .write_rst_n  (write_rst_n),
-        .core_clk     (core_clk),
-        .read_rst_n   (read_rst_n),
+        .transport_clk       (transport_clk),
+        .transport_reset_n   (transport_reset_n),
+        .core_clk            (core_clk),
+        .core_reset_n        (core_reset_n),
+        .transport_reset_seen(transport_reset_seen),
         .s_axis_tdata (s_axis_tdata),
         .s_axis_tuser (s_axis_tuser),
         .s_axis_tlast (s_axis_tlast),
@@ -67,13 +60,19 @@ module stream_input_tb;
     int accepted = 0;
     int consumed = 0;
     logic hold_valid = 1'b0;
+    logic ready_low_seen = 1'b0;
 
     always @(posedge transport_clk) begin
         if (s_axis_tvalid && s_axis_tready) begin
             send_sequence = send_sequence + 1;
             accepted = accepted + 1;
         end
-        if (producer_epoch != epoch) begin
+        if (!s_axis_tready) begin
+            ready_low_seen = 1'b1;
+        end
+        if (producer_epoch != epoch && !ready_low_seen) begin
+            s_axis_tvalid <= 1'b0;
+        end else if (producer_epoch != epoch) begin
             producer_epoch = epoch;
             send_sequence = 0;
             s_axis_tvalid <= 1'b1;
@@ -121,12 +120,15 @@ module stream_input_tb;
     end
 
     // port rules around the resets
+    int read_reset_cycles = 0;
     always @(negedge transport_clk) begin
-        if (s_axis_tready && !(transport_reset_n && core_reset_transport_n)) begin
+        if (s_axis_tready && !(transport_reset_n && !dut.core_reset_seen)) begin
             fail("tready high while the transport domain sees a reset");
         end
-        if (s_axis_tready && !read_rst_n) begin
-            fail("tready high before the read side left reset");
+        // a core reset reaches the transport side through two synchronizer stages
+        read_reset_cycles = dut.read_rst_n ? 0 : read_reset_cycles + 1;
+        if (s_axis_tready && read_reset_cycles > 4) begin
+            fail("tready high while the read side has been in reset for more than four transport cycles");
         end
         if (accepted - consumed > 17) begin
             fail("more beats taken than the FIFO holds");
@@ -134,13 +136,14 @@ module stream_input_tb;
     end
 
     always @(negedge core_clk) begin
-        if (fifo_valid && !read_rst_n && !$past(read_rst_n)) begin
+        if (fifo_valid && !dut.read_rst_n && !$past(dut.read_rst_n)) begin
             fail("fifo_valid during reset");
         end
     end
 
-    task automatic reset_domain(input bit transport, input int length_ns);
+    task automatic reset_domain(input bit transport, input realtime length_ns);
         hold_valid = 1'b1;
+        ready_low_seen = 1'b0;
         epoch = epoch + 1;
         accepted = 0;
         consumed = 0;
@@ -170,6 +173,12 @@ module stream_input_tb;
         for (int round = 0; round < 6; round++) begin
             #($urandom_range(2000, 500));
             reset_domain(round % 2 == 0, $urandom_range(30, 3));
+        end
+
+        // pulses shorter than a period of either clock must still reach the other domain
+        for (int round = 0; round < 8; round++) begin
+            #($urandom_range(2000, 500));
+            reset_domain(round % 2 == 0, 0.3);
         end
 
         // stall the sink until the FIFO fills

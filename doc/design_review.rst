@@ -79,3 +79,66 @@ testbench run or flow run that covers the finding.
 Coupling and rematrixing are common in broadcast AC-3, so blocks that use them are decoded as silence. They are
 outside the function that the requirements list, and the specification states the limitation. No change was made for
 this.
+
+Second review
+-------------
+
+A second review worked further cases through the plan. The five below held for the plan as written. Each has a
+testbench run or check that shows it on the design, and the table gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - Block 1 of a 5.1 frame reuses every exponent but sends new SNR offsets. The exponent decoder writes nothing,
+       so the plan's wait for the exponent region never applies, and the lanes write block 1's baps over block 0's
+       before the dequantizer has read them. The LFE channel, with seven bins, goes first.
+     - high
+     - Already in the design. Every pointer region has a busy flag that is set when a dequantizer job that reads it is
+       issued and cleared when that job is finished, and a lane starts only when its pointer region is free. The
+       specification states the rule.
+     - testbench runs ``regions`` and ``region_stalls`` (new SNR offsets with reused exponents in 5.1, 3/0 with LFE,
+       2/2 and 2/0 frames, with long output stalls). Both fail when the lane's wait is removed.
+   * - 10
+     - In AC-3 syntax every channel's exponents precede the SNR offsets, so the parser waits at block N + 1's LFE
+       exponents until the dequantizer has finished block N's LFE, and only then starts the lanes. With the plan's
+       2,000 cycles per lane, a 5.1 block with new exponents everywhere takes about 11,600 cycles, a product of about
+       3,870.
+     - high
+     - None needed. The lanes take about 570 cycles for a long channel, so the wait costs about 1,700 cycles a block.
+       Measured ``block_cycles`` is 1,186 with new exponents in every block, a product of 2,372.
+     - testbench run ``dense`` (four 3/2 frames with LFE and new D15 exponents in every channel of every block)
+   * - 11
+     - Each reset was synchronized into the other domain by a ``reset_sync``, which asserts asynchronously into
+       flip-flops that reset synchronously. At a clock edge some of them could take the reset and others not, so a
+       FIFO pointer could clear while its synchronized copy did not, and a core reset pulled ``s_axis_tready`` low at
+       any point of the transport cycle.
+     - high
+     - Each domain raises a reset request that the other domain takes through a ``sync_cell`` and acknowledges. The
+       request is held until acknowledged, so a pulse of any width reaches both domains, and a new reset during an
+       unacknowledged release is kept pending. The raw reset pins reach only their own ``reset_sync``.
+     - ``tests/reset_domains/check.py`` (46 pins of the other domain reached before the change, none after); unit
+       test of ``stream_input`` with pulses of 0.3 ns; testbench runs ``core_reset`` and ``transport_reset`` with
+       short pulses; sign-off crossings
+   * - 12
+     - A 5.1 frame is followed at once by a stereo frame, whose channels own regions 2c and 2c + 1. The plan gives no
+       wait in frames of four channels or fewer, so stereo channel 1 writes region 2 while the dequantizer still reads
+       the 5.1 frame's channel 2. A long output stall within a stereo frame has the same effect two blocks later.
+     - high
+     - Already in the design. Every exponent region has the same busy flag as the pointer regions, across blocks and
+       frames, and the parser waits for it before it starts a channel's exponents.
+     - testbench runs ``regions`` and ``region_stalls``, which fail when the exponent wait is removed
+   * - 13
+     - A table reload cut off by a transport reset, or a load packet that ends early, left the table-valid flag set
+       from the load before, so the next frame was decoded with a mixed table and reported as good.
+     - high
+     - Already in the specification and the design. The flag is cleared with the first beat of every table load and set
+       only when a load of exactly 513 beats completes.
+     - testbench runs ``transport_reset`` (a load cut after 256 beats, then frames refused with ``NO_TABLE``) and
+       ``errors`` (a load of 300 beats, then a frame refused with ``NO_TABLE``)

@@ -160,14 +160,20 @@ serves other units while the owner's clock is gated.
      - dequantizer (own read, lanes)
 
 Exponent and pointer regions belong to the channels of the frame being decoded. The dequantizer runs up to a block
-behind the parser, so a block's new exponents and baps must not overwrite those that the dequantizer still reads.
+behind the parser, and further when the output stalls, so a block's new exponents and baps must not overwrite those
+that the dequantizer still reads.
 
 * In a frame of four channels or fewer, channel c owns regions 2c and 2c + 1. A new exponent set goes to the region
   that the channel's current set does not use, and a reused set is read where it lies. The baps of block b go to
-  region 2c + (b mod 2). Before channel c of block b is written, the dequantizer must have finished channel c of
-  block b - 2.
-* In a frame of five or six channels, channel c owns region c, and the dequantizer must have finished channel c of
-  block b - 1.
+  region 2c + (b mod 2).
+* In a frame of five or six channels, channel c owns region c for both.
+
+Every exponent region and every pointer region has a busy flag. The parser sets it when it issues a dequantizer job
+that reads the region and clears it when the dequantizer reports that job finished, and a later job that reads the
+same region takes over the flag. The parser starts a channel's exponents only when the exponent region they go to is
+free, and starts a lane only when the channel's pointer region is free, whether or not the block has new exponents.
+The flags hold across blocks and frames, so a frame whose channels own other regions than the frame before also
+waits.
 
 The LFE channel counts as the channel after the full-bandwidth channels. The delay lines belong to channel slots and
 persist across frames. The macros have typical-only Liberty views, so figures that rest on them are estimates, and
@@ -189,17 +195,23 @@ the lanes, since it moves on once a block's channels are allocated.
      - Transform chain per block
      - Per channel block
    * - stereo block
-     - 300 + 2,000 = 2,300
+     - 300 + 570 = 870
      - 2 x 1,050 = 2,100
      - 1,150
    * - 5.1 block
-     - 600 + 3 x 2,000 = 6,600, with waits for released regions about 7,300
+     - 600 + 3 x 570 = 2,300, with waits for released regions about 7,250
      - 6 x 1,050 = 6,300
      - about 1,220
    * - one 5.1 and one stereo frame
      -
      -
      - about 1,200
+
+In AC-3 syntax every channel's exponents come before the SNR offsets, so in a 5.1 block with new exponents
+everywhere the parser waits at each channel's exponents for the region, and starts the lanes only after the LFE
+channel's region is free, about 5,550 cycles after the block before went to the dequantizer. A lane takes about 570
+cycles for a long channel, so the three lane rounds add about 1,700 cycles, and such a block takes about 7,250 cycles.
+The testbench measures 1,186 cycles per channel block for four such frames (run ``dense``).
 
 The product of cycles per channel block and lanes is therefore about 2,400 against a goal of 3,000. The transform alone
 bounds a channel block at about 1,050 cycles, so three lanes would give a product above 3,150 and cannot meet the goal
@@ -235,11 +247,50 @@ constraints by a maximum delay of one core clock period, so that a pointer bit a
 within one sampling period of each other.
 
 Each domain has its own active-low reset, asserted asynchronously and released through a ``reset_sync`` in that
-domain. The flip-flops behind it reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Each
-reset is also synchronized into the other domain by a second ``reset_sync``, and these two are the reset crossings.
-Either reset clears both sides of the FIFO, both pointers and both synchronized pointer copies, and holds them clear
-until both domains have seen the reset released. The enable of every unit clock gate is forced on while the core reset
-is asserted, so that every gated flip-flop receives its synchronous reset.
+domain. The flip-flops behind it reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The
+raw reset pins reach nothing else. A reset that asserts asynchronously into a domain that keeps running would reach
+that domain's flip-flops at different edges, so the other domain learns of a reset only through a request register
+and a ``sync_cell``, and sees it asserted and released on its own clock edges.
+
+The handshake sits in the input FIFO (``stream_input``), the only logic with both clocks. A domain in reset raises
+its request, and holds it after its own reset ends until the synchronized acknowledgement from the other domain is
+high. It then drops the request and waits for the acknowledgement to fall. A new reset that comes while a dropped
+request is still acknowledged is kept pending until the acknowledgement falls, because that acknowledgement may be
+older than the new reset. A reset pulse of any width therefore reaches both domains. Each side of the FIFO, its pointer
+and its synchronized pointer copy are held clear while its own domain is in reset, while its own request is raised
+or unacknowledged, and while it sees the other domain's request. The request synchronizers are cleared by the
+receiving domain's own reset, so that the handshake starts from known values when both resets are asserted at power
+up. The enable of every unit clock gate is forced on while the core reset is asserted, so that every gated
+flip-flop receives its synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Meaning
+   * - ``core_reset_request``, ``transport_reset_request``
+     - own
+     - reset signalled to the other domain
+   * - ``core_reset_release``, ``transport_reset_release``
+     - own
+     - request dropped, acknowledgement still high
+   * - ``core_reset_pending``, ``transport_reset_pending``
+     - own
+     - a reset came during the release, raise the request again once the acknowledgement falls
+   * - ``core_reset_seen``, ``transport_reset_seen``
+     - other
+     - request after ``u_core_reset_sync`` or ``u_transport_reset_sync``
+   * - ``core_reset_acknowledge``, ``transport_reset_acknowledge``
+     - own
+     - the other domain's copy of the request, synchronized back
+
+The frame store takes ``transport_reset_seen`` as the sign that a transport reset cut off the packet it is taking.
+Because the assertion reaches the transport domain through two flip-flops, ``s_axis_tready`` can stay high for up
+to three transport cycles after a core reset is asserted, and beats taken then are lost with their packet, as the
+interface specification states. The structure is checked by ``tests/reset_domains/check.py``, which follows each reset
+pin through logic and through asynchronous register pins and fails when it reaches a register or output of the other
+domain.
 
 .. list-table::
    :header-rows: 1

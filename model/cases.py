@@ -233,6 +233,32 @@ def errors():
     case.write()
 
 
+# new snr offsets in every block while the exponents are reused, so the baps change under unchanged exponents
+def new_offsets(frame):
+    for block in range(1, 6):
+        frame.block(block, snroffste=True, csnroffst=[9, 21, 12, 18, 15][block - 1],
+                    fsnroffst=[(block * 3 + channel * 5) % 16 for channel in range(frame.channels)])
+    return frame
+
+
+def regions():
+    case = Case("regions").table()
+    for index in range(2):
+        case.frame(MAIN, new_offsets(surround(index, seed=23, chbwcod=36)))
+        case.frame(ASSOCIATED, new_offsets(stereo(index, seed=24, chbwcod=40)))
+    case.frame(MAIN, new_offsets(Frame(acmod=6, lfeon=0, seed=23, index=2, chbwcod=30)))
+    case.frame(MAIN, new_offsets(Frame(acmod=7, lfeon=1, seed=23, index=3, chbwcod=30)))
+    case.frame(MAIN, new_offsets(Frame(acmod=3, lfeon=1, seed=23, index=4, chbwcod=30)))
+    case.write()
+
+
+def dense():
+    case = Case("dense").table()
+    for index in range(4):
+        case.frame(MAIN, surround(index, seed=21, chbwcod=36).all_blocks(strategy=[1, 1, 1, 1, 1, 1]))
+    case.write()
+
+
 def core_reset():
     case = Case("core_reset").table()
     case.frame(MAIN, stereo(0, seed=12, chbwcod=20))
@@ -277,8 +303,8 @@ def main():
     parser.add_argument("--out", default=CASES, help="folder for the case files")
     CASES = parser.parse_args().out
     os.makedirs(CASES, exist_ok=True)
-    for build in (workload, stereo_case, surround_case, acmod_case, blockswitch, unsupported, errors, core_reset,
-                  transport_reset):
+    for build in (workload, stereo_case, surround_case, acmod_case, blockswitch, unsupported, errors, regions, dense,
+                  core_reset, transport_reset):
         build()
     for name in sorted(os.listdir(CASES)):
         if name.endswith(".count"):

@@ -23,7 +23,7 @@ export FLOW_DIR = flow
 
 all: flow
 
-ci: lint cases-check units reset_domains function four_state four_state_inject scan_chains flow check early equivalence scan_shift scan_shift_inject
+ci: lint cases-check units reset_domains clock_gates function four_state four_state_inject scan_chains flow check early equivalence scan_shift scan_shift_inject
 
 # the flow in CI ends at detailed placement
 flow: place

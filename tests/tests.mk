@@ -2,7 +2,7 @@
 
 FUNCTION_DIR = build/function
 
-.PHONY: function units cases cases-check reset_domains
+.PHONY: function units cases cases-check reset_domains clock_gates
 
 # lock, design description, the twelve testbench runs, coverage and the mutants
 function:
@@ -30,3 +30,7 @@ cases-check:
 # no reset pin may reach a register or output of the other clock domain without a synchronizer
 reset_domains:
 	tests/reset_domains/run.sh
+
+# every unit clock gate passes the edges its enable asks for, and the check fails on an inverted test enable
+clock_gates:
+	tests/clock_gates/run.sh

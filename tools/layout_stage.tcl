@@ -6,6 +6,7 @@ set end_checks {
     global_route {placement power_grid clocked timed}
     route {placement power_grid clocked timed routed route_violations antennas}
     final {placement power_grid clocked timed routed route_violations}
+    views {placement power_grid clocked timed routed route_violations}
 }
 if {![dict exists $end_checks $stage]} {
     error "layout stage $stage has no end checks"
@@ -14,5 +15,11 @@ if {![dict exists $end_checks $stage]} {
 # the end checks look at the first corner alone once there are two (the stages report hold at both), and the
 # kit's technology lef gives density rules for its pad layer in a form that the router does not read and has no
 # antenna rules at all
-check_run -allow {STA-1122 STA-1556 DRT-9890 ANT-9700} [dict get $end_checks $stage]
+set allowed {STA-1122 STA-1556 DRT-9890 ANT-9700}
+# the timing model of the views leaves out the exceptions with -to, which all lie between registers of the block
+# and so have no arc in the model
+if {$stage eq "views"} {
+    lappend allowed LPN-0006
+}
+check_run -allow $allowed [dict get $end_checks $stage]
 source $::env(STAGE_SCRIPT)

@@ -207,3 +207,5 @@ lint:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include flow/views.mk

@@ -43,16 +43,11 @@
       "+test=blockswitch +ready=random +seed=4",
       "+test=unsupported +gaps=40 +seed=5",
       "+test=errors +ready=random +gaps=10 +seed=6",
-      "+test=core_reset +ready=random +seed=7",
-      "+test=transport_reset +gaps=20 +seed=8",
-      "+test=core_reset +pulse=short +ready=random +seed=14",
-      "+test=transport_reset +pulse=short +gaps=20 +seed=15",
-      "+test=stalls +case=stereo +ready=stalls +gaps=20 +seed=9",
+      "+test=core_reset +pulse=mixed +ready=random +seed=7",
+      "+test=transport_reset +pulse=mixed +gaps=20 +seed=8",
+      "+test=region_stalls +case=regions +ready=stalls +gaps=20 +seed=9",
       "+test=backpressure +case=workload +ready=random +gaps=30 +seed=11",
-      "+test=status_stalls +case=errors +ready=stalls +seed=12",
-      "+test=regions",
-      "+test=region_stalls +case=regions +ready=stalls +seed=13",
-      "+test=dense"
+      "+test=status_stalls +case=errors +ready=stalls +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -103,8 +103,8 @@ testbench run or check that shows it on the design, and the table gives the resu
      - Already in the design. Every pointer region has a busy flag that is set when a dequantizer job that reads it is
        issued and cleared when that job is finished, and a lane starts only when its pointer region is free. The
        specification states the rule.
-     - testbench runs ``regions`` and ``region_stalls`` (new SNR offsets with reused exponents in 5.1, 3/0 with LFE,
-       2/2 and 2/0 frames, with long output stalls). Both fail when the lane's wait is removed.
+     - testbench run ``region_stalls`` (new SNR offsets with reused exponents in 5.1, 3/0 with LFE, 2/2 and 2/0
+       frames, with long output stalls), which fails when the lane's wait is removed
    * - 10
      - In AC-3 syntax every channel's exponents precede the SNR offsets, so the parser waits at block N + 1's LFE
        exponents until the dequantizer has finished block N's LFE, and only then starts the lanes. With the plan's
@@ -112,8 +112,8 @@ testbench run or check that shows it on the design, and the table gives the resu
        3,870.
      - high
      - None needed. The lanes take about 570 cycles for a long channel, so the wait costs about 1,700 cycles a block.
-       Measured ``block_cycles`` is 1,186 with new exponents in every block, a product of 2,372.
-     - testbench run ``dense`` (four 3/2 frames with LFE and new D15 exponents in every channel of every block)
+       Measured ``block_cycles`` is 1,172 with new exponents in every block, a product of 2,344.
+     - testbench run ``surround`` (four 3/2 frames with LFE and new exponents in every channel of every block)
    * - 11
      - Each reset was synchronized into the other domain by a ``reset_sync``, which asserts asynchronously into
        flip-flops that reset synchronously. At a clock edge some of them could take the reset and others not, so a
@@ -124,8 +124,8 @@ testbench run or check that shows it on the design, and the table gives the resu
        request is held until acknowledged, so a pulse of any width reaches both domains, and a new reset during an
        unacknowledged release is kept pending. The raw reset pins reach only their own ``reset_sync``.
      - ``tests/reset_domains/check.py`` (46 pins of the other domain reached before the change, none after); unit
-       test of ``stream_input`` with pulses of 0.3 ns; testbench runs ``core_reset`` and ``transport_reset`` with
-       short pulses; sign-off crossings
+       test of ``stream_input`` with pulses of 0.3 ns; testbench runs ``core_reset`` and ``transport_reset``, whose
+       later resets are pulses of 0.6 and 0.4 ns between edges of the other clock; sign-off crossings
    * - 12
      - A 5.1 frame is followed at once by a stereo frame, whose channels own regions 2c and 2c + 1. The plan gives no
        wait in frames of four channels or fewer, so stereo channel 1 writes region 2 while the dequantizer still reads
@@ -133,7 +133,7 @@ testbench run or check that shows it on the design, and the table gives the resu
      - high
      - Already in the design. Every exponent region has the same busy flag as the pointer regions, across blocks and
        frames, and the parser waits for it before it starts a channel's exponents.
-     - testbench runs ``regions`` and ``region_stalls``, which fail when the exponent wait is removed
+     - testbench runs ``region_stalls``, ``surround`` and ``workload``, which fail when the exponent wait is removed
    * - 13
      - A table reload cut off by a transport reset, or a load packet that ends early, left the table-valid flag set
        from the load before, so the next frame was decoded with a mixed table and reported as good.

@@ -211,7 +211,8 @@ In AC-3 syntax every channel's exponents come before the SNR offsets, so in a 5.
 everywhere the parser waits at each channel's exponents for the region, and starts the lanes only after the LFE
 channel's region is free, about 5,550 cycles after the block before went to the dequantizer. A lane takes about 570
 cycles for a long channel, so the three lane rounds add about 1,700 cycles, and such a block takes about 7,250 cycles.
-The testbench measures 1,186 cycles per channel block for four such frames (run ``dense``).
+The testbench measures 1,172 cycles per channel block for four such frames, with D15, D25 and D45 in turn (run
+``surround``).
 
 The product of cycles per channel block and lanes is therefore about 2,400 against a goal of 3,000. The transform alone
 bounds a channel block at about 1,050 cycles, so three lanes would give a product above 3,150 and cannot meet the goal

@@ -132,12 +132,14 @@ def stereo_case():
     case.write()
 
 
+# new exponents on every channel of every block, the sustained case for the exponent region waits
 def surround_case():
     case = Case("surround").table()
-    for index in range(3):
+    for index in range(4):
         frame = surround(index, seed=4, chbwcod=32)
-        frame.block(2, strategy=[2, 2, 2, 2, 2, 1])
-        frame.block(4, strategy=[3, 0, 3, 0, 3, 0], dynrng=0x20)
+        for block in range(6):
+            frame.block(block, strategy=[1 + (block + channel + index) % 3 for channel in range(5)] + [1])
+        frame.block(4, dynrng=0x20)
         case.frame(MAIN, frame)
     case.write()
 
@@ -252,13 +254,6 @@ def regions():
     case.write()
 
 
-def dense():
-    case = Case("dense").table()
-    for index in range(4):
-        case.frame(MAIN, surround(index, seed=21, chbwcod=36).all_blocks(strategy=[1, 1, 1, 1, 1, 1]))
-    case.write()
-
-
 def core_reset():
     case = Case("core_reset").table()
     case.frame(MAIN, stereo(0, seed=12, chbwcod=20))
@@ -266,6 +261,12 @@ def core_reset():
     case.frame(MAIN, stereo(2, seed=12, chbwcod=20))
     case.table()
     case.frame(MAIN, stereo(3, seed=12, chbwcod=20))
+    case.core_reset(MAIN, stereo(4, seed=12, chbwcod=20).words())
+    case.table()
+    case.frame(MAIN, stereo(5, seed=12, chbwcod=20))
+    case.core_reset(ASSOCIATED, stereo(0, seed=16, chbwcod=20).words())
+    case.table()
+    case.frame(ASSOCIATED, stereo(1, seed=16, chbwcod=20))
     case.write()
 
 
@@ -303,7 +304,7 @@ def main():
     parser.add_argument("--out", default=CASES, help="folder for the case files")
     CASES = parser.parse_args().out
     os.makedirs(CASES, exist_ok=True)
-    for build in (workload, stereo_case, surround_case, acmod_case, blockswitch, unsupported, errors, regions, dense,
+    for build in (workload, stereo_case, surround_case, acmod_case, blockswitch, unsupported, errors, regions,
                   core_reset, transport_reset):
         build()
     for name in sorted(os.listdir(CASES)):

@@ -52,12 +52,14 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_stream_input.write_gray"]
-reason = "gray write pointer into the core domain"
+gated_by = ["u_stream_input.core_reset_request", "u_stream_input.core_reset_release", "u_stream_input.core_reset_pending", "u_stream_input.u_transport_reset_sync.q"]
+reason = "gray write pointer into the core domain; the synchronizer is cleared while the read side is held by either reset handshake"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_stream_input.read_gray", "u_stream_input.read_running"]
-reason = "gray read pointer and the read side's running flag into the transport domain"
+gated_by = ["u_stream_input.transport_reset_request", "u_stream_input.transport_reset_release", "u_stream_input.transport_reset_pending", "u_stream_input.u_core_reset_sync.q"]
+reason = "gray read pointer and the read side's running flag into the transport domain; the synchronizer is cleared while the write side is held by either reset handshake"
 
 [[crossing]]
 scheme = "qualified"
@@ -66,12 +68,12 @@ reason = "fifo words are read only after the synchronized write pointer has pass
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_input.core_reset_request", "u_stream_input.transport_reset_seen"]
+from = ["u_stream_input.core_reset_request", "u_stream_input.u_transport_reset_sync.q"]
 reason = "core reset request into the transport domain, and the core's copy of the transport reset request back as its acknowledgement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_input.transport_reset_request", "u_stream_input.core_reset_seen"]
+from = ["u_stream_input.transport_reset_request", "u_stream_input.u_core_reset_sync.q"]
 reason = "transport reset request into the core domain, and the transport's copy of the core reset request back as its acknowledgement"
 
 # resets

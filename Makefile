@@ -34,7 +34,7 @@ STAMP_DIR = $(BUILD_DIR)/stamps
 STAMP = mkdir -p $(STAMP_DIR) && cat $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new && \
     if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 LAYOUT_SETTINGS = flow/config.mk flow/read_libraries.tcl flow/read_constraints.tcl flow/checks.tcl \
-    tools/layout_stage.tcl tools/tools.mk
+    flow/rc_table.tcl tools/layout_stage.tcl tools/tools.mk
 ROUTED_SETTINGS = $(LAYOUT_SETTINGS) flow/scan_enable.tcl $(SDC_FILE)
 REPORTS_DIR = $(BUILD_DIR)/reports
 export REPORTS_DIR
@@ -44,7 +44,7 @@ export REPORTS_DIR
 # production platform, generated from the installed kit
 platform: $(PLATFORM_TCL)
 
-$(STAMP_DIR)/platform: flow/platform.py FORCE
+$(STAMP_DIR)/platform: flow/platform.py flow/rc_table.tcl FORCE
 	$(STAMP)
 
 $(PLATFORM_TCL): $(STAMP_DIR)/platform
@@ -169,7 +169,7 @@ clock_skew: $(RESULTS_DIR)/6_final.odb
 
 rc_correlation: clock_skew
 	python3 scripts/rc_fit.py $(RESULTS_DIR)/6_final.def --check --table flow/rc_table.tcl --platform $(PLATFORM_TCL) \
-	    --spef $(TARGETS_DIR)/6_final.spef --work $(TARGETS_DIR)/rc --threads 4
+	    --spef $(TARGETS_DIR)/6_final.spef --work $(TARGETS_DIR)/rc --threads 4 --command "$(ESTIMATE_TIMER)"
 
 stage_margins: clock_skew
 	python3 scripts/stage_margins.py $(RESULTS_DIR) --platform $(PLATFORM_TCL) --spef $(TARGETS_DIR)/6_final.spef \

@@ -2,154 +2,276 @@ RC correlation of the routed block
 ==================================
 
 The flow estimates wires from per-layer resistance and capacitance (``set_layer_rc``) after global routing and from
-one value per net class (``set_wire_rc``) before it. ``scripts/rc_fit.py`` fits both to OpenRCX extraction of this
-block with the kit's rules file and writes them to ``flow/rc_table.tcl``. This record covers the first fit, the clock
-skew and the stage margins, all measured on the routed and filled database (``6_final.def``) of one complete run of
-the flow, which was placed and routed with the kit's values. Timing is at the slow corner with the functional
-constraints, propagated clocks and port budgets that follow the tree.
+one value per net class (``set_wire_rc``) before it. Both come from ``flow/rc_table.tcl``, which ``scripts/rc_fit.py``
+fits to OpenRCX extraction of this block. ``flow/platform.py`` copies the table into the platform's ``rc.tcl``, which
+every stage reads, and writes the kit's values to ``rc_kit.tcl`` beside it for comparison. The platform refuses a
+table that lacks a layer or a net class, or that changes a via resistance, because the flow's own extraction takes the
+via resistance from the same settings. This record gives the cause of the jump in the correlation figure between two
+layouts, the bounded fit that replaced the first one, and the runs with it.
 
 Method
 ------
 
-Each measurement runs OpenROAD on the routed DEF. The extracted SPEF is the reference. The 500 worst setup paths
-are taken from extracted timing, one per endpoint, and the wire delay of a path is the sum of its driver to load
-arcs after the startpoint (the mean of the rising and falling late delays). The same arcs are then timed twice more:
-once with placement estimates, and once with the wires taken off and the design routed again by the global router
-with the flow's layer adjustments. The path error is the estimated wire delay over the extracted one, less one, and
-the figure is the median of its absolute value. Total net capacitance is summed over every net, with a net that an
-estimate leaves out counted as zero.
+The reference is OpenRCX extraction of the routed DEF with the kit's rules file, after the kit's via resistances have
+been set on the cut layers, as the sign-off extraction does. The technology LEF has no via resistance, so without that
+step every via is extracted as 0 ohm. ``rc_fit.py`` rejects a reference whose resistance per via, fitted over all nets
+against their detailed route lengths, is below half of the smallest via value of the kit.
 
-The fit takes the layer capacitances from a regression of each signal net's extracted capacitance on its
-global-route length per layer, and then scales them by one common factor so that the total over every net, the clock
-nets included, comes out right. The estimator counts less length than the router reports (on M2 about 0.76 of it),
-so the regression uses the effective lengths that the run with the kit's values shows. That model left the total
-4.2% low, so the script measures once with the fitted table and scales the layer capacitances by the ratio it finds,
-which is exact because the estimate is linear in them. The layer resistances are fitted to the wire delays of the
-500 paths, because the target is set on those delays. The ``set_wire_rc`` values are ratios of totals over the
-Steiner lengths of the signal nets and of the clock nets.
+The 500 worst setup paths are taken from extracted timing, one per endpoint. The wire delay of a path is the sum of
+its driver to load arcs after the startpoint (the mean of the rising and falling late delays). The same arcs are then
+timed with placement estimates, and with the design routed again by the global router on the same placement with the
+flow's layer adjustments. The path error is the estimated wire delay over the extracted one, less one, and the figure
+is the median of its absolute value. Total net capacitance is summed over every net. The check passes at 10% and 5% or
+less, with the table inside the bands it states.
 
-Results
--------
+``rc_fit.py --command`` names the timer that runs the estimates. The figures below are from the layout tool that the
+flow runs (``tools/README.rst``) unless the table says OpenROAD. The reference is always extracted by OpenROAD.
 
-.. list-table::
+Cause of the jump
+-----------------
+
+.. list-table:: Median path wire delay error and total capacitance error of the global-route estimate
    :header-rows: 1
 
-   * - Estimate
-     - RC table
-     - Median path wire delay error
-     - Median bias
-     - Total net capacitance
-     - Against extracted
-     - Worst setup slack
-   * - placement
+   * - Reference
+     - Timer
+     - Table
+     - Earlier layout
+     - 09ff55b
+   * - vias at 0 ohm
+     - OpenROAD
      - kit
-     - 17.0%
-     - -13.6%
-     - 47.31 pF
-     - +15.9%
-     - 50.6 ps
-   * - placement
-     - fitted
-     - 16.3%
-     - -5.1%
-     - 40.98 pF
-     - +0.4%
-     - 60.9 ps
-   * - global route
+     -
+     - 150.7%, +38.8%
+   * - vias at 0 ohm
+     - OpenROAD
+     - first fit
+     -
+     - 86.4%, -1.7%
+   * - kit's via values
+     - OpenROAD
      - kit
-     - 32.4%
-     - +32.4%
-     - 57.77 pF
-     - +41.6%
-     - 16.9 ps
-   * - global route
-     - fitted
-     - 7.7%
-     - +2.4%
-     - 40.81 pF
-     - +0.0%
-     - 53.1 ps
-   * - extracted
+     - 32.4%, +41.6%
+     - 40.1%, +38.8%
+   * - kit's via values
+     - OpenROAD
+     - first fit
+     - 7.7%, +0.0%
+     - 9.2%, -1.7%
+   * - kit's via values
+     - layout tool
+     - kit
+     - 12.3%, +15.3%
+     - 12.4%, +13.7%
+   * - kit's via values
+     - layout tool
+     - first fit
      -
-     -
-     -
-     - 40.81 pF
-     -
-     - 56.0 ps
+     - 12.5%, -7.8%
 
-The global-route estimate with the fitted table meets both targets (wire delay within 10% and total capacitance
-within 5%), and ``rc_fit.py --check`` passes on it. The placement estimate keeps a median error of 16.3%, because a
-single value per unit length cannot follow the layer that each net is routed on. The check holds the global-route
-figures only.
+The jump came from the reference, not from the layout. ``make clock_skew`` extracts the routed design first and leaves
+the SPEF for the correlation and margin checks, and its session sets no via resistance. On the 09ff55b layout that
+SPEF holds 6,843 kohm of net resistance, 1.0 ohm a via, where the sign-off extraction of the same layout holds 14,299
+kohm and 16.7 ohm a via. The SPEF of the earlier layout had been extracted with the via values (14,264 kohm), and the
+same layout extracted without them gives 6,834 kohm. With both layouts extracted alike the kit's values read 32.4% and
+40.1%, and the first fit 7.7% and 9.2%.
 
-.. list-table::
+The missing vias weigh so much because the measured delays are small and sit on short nets. On 09ff55b the 500 paths
+hold 9,689 wire arcs, 19.4 a path. The median path has 8.1 ps of extracted wire delay (3.6 to 24.0 ps from the 10th to
+the 90th percentile), and 4.3 ps without via resistance. Of the arcs, 83% lie on nets shorter than 5 um (median 1.3
+um), whose resistance is mostly vias and whose load is mostly pins, and they carry 22% of the wire delay. The two
+largest arcs of a path carry 60% of it (median). No arc lies on a clock net, because the arcs start after the
+startpoint, and 15 arcs end at or start from an SRAM pin.
+
+The measurement also estimated another routing than the flow's. OpenROAD's global router puts 111,344 um on M2 and
+151,627 um on M3, against 51,275 and 79,026 um after detailed routing, and 8,043 um on M7 against 23,348 um. The
+layout tool's global router puts 53,940, 122,096 and 35,565 um there. The first fit took OpenROAD's layer assignment
+into its coefficients, which is why its M2 and M6 resistances came out at 47% and 45% of the kit's values and why it
+reads 12.5% and -7.8% on the estimate that the flow makes.
+
+Bounded fit
+-----------
+
+Each layer's value is bounded by the kit's value at one end and by a value of this block's own wires at the other. For
+resistance that is the extraction rules' resistance of a minimum width wire, which all signal routes use. For
+capacitance it is the per-layer capacitance that a least-squares fit of every extracted net over its detailed route
+lengths (with a term for each via and each net) gives on the layout that the table is fitted on. The capacitances are
+fitted by bounded least squares to the extracted totals of every net, with the estimator's own length on each layer
+taken from the run with the kit's values, and are then scaled once for the total capacitance, within the bands. The
+resistances are searched within their bands for the smallest median path error, modelled from each arc's net
+resistance and its half wire and pin capacitance. M1, M8, M9 and the vias keep the kit's values. The ``set_wire_rc``
+values are ratios of totals over the Steiner lengths of the signal and of the clock nets. The table states its bands,
+and the check fails a table outside them or a band that leaves out the kit's value or the rules' resistance.
+
+.. list-table:: The table fitted on run 1, in kohm/um and fF/um
    :header-rows: 1
 
    * - Layer
-     - Global route / detailed route length
-     - Kit R (kohm/um)
+     - Kit R
+     - Rules R
      - Fitted R
-     - Kit C (fF/um)
+     - Kit C
+     - Routed C
      - Fitted C
    * - M2
-     - 111,652 / 51,094 um
      - 0.0462
-     - 0.0218
+     - 0.0297
+     - 0.0297
      - 0.185
-     - 0.078
+     - 0.124
+     - 0.128
    * - M3
-     - 154,210 / 79,421 um
      - 0.0363
-     - 0.0346
+     - 0.0313
+     - 0.0353
      - 0.154
-     - 0.147
-   * - M4
-     - 49,368 / 49,654 um
-     - 0.0203
-     - 0.0318
-     - 0.189
-     - 0.117
-   * - M5
-     - 40,031 / 49,576 um
-     - 0.0193
-     - 0.0150
-     - 0.172
-     - 0.182
-   * - M6
-     - 10,893 / 22,229 um
-     - 0.0119
-     - 0.0053
      - 0.176
-     - 0.123
+     - 0.159
+   * - M4
+     - 0.0203
+     - 0.0180
+     - 0.0203
+     - 0.189
+     - 0.125
+     - 0.129
+   * - M5
+     - 0.0193
+     - 0.0190
+     - 0.0193
+     - 0.172
+     - 0.170
+     - 0.172
+   * - M6
+     - 0.0119
+     - 0.0119
+     - 0.0119
+     - 0.176
+     - 0.116
+     - 0.137
    * - M7
-     - 5,146 / 22,779 um
+     - 0.0125
      - 0.0125
      - 0.0125
      - 0.147
-     - 0.179
+     - 0.187
+     - 0.155
 
-The fitted values are coefficients of this block's estimate and not the wires' own values. The global router puts
-about twice the detailed router's length on M2 and M3 and a quarter of it on M7, so the M2 capacitance and
-resistance come out at less than half of the kit's. M1, M8, M9 and the vias keep the kit's values. The fitted
-``set_wire_rc`` is 0.0388 kohm/um and 0.150 fF/um for signal nets (kit 0.0323 and 0.173) and 0.0271 kohm/um and
-0.130 fF/um for clock nets (kit the M5 values).
+The fitted ``set_wire_rc`` is 0.0388 kohm/um and 0.154 fF/um for signal nets and 0.0272 kohm/um and 0.136 fF/um for
+clock nets.
 
-Two earlier fits missed. Least squares on the reported global-route lengths alone gave a wire delay error of 11.3%
-and a total capacitance of -13.5%, because of the shorter effective lengths. Fitting the resistances with each net's
-delay taken as its resistance times its wire capacitance then gave a bias of +30.6%, because the pins are most of the
-load on the short nets of these paths. The fit now reads each arc's pin capacitance and counts half the wire
-capacitance and the pins. The fit's own model of the error gave 7.7% against a measured 8.2%, and the last
-capacitance factor then moved the measured error to 7.7% and the bias from +1.4% to +2.4%.
+Each fit was checked on the layouts it was not fitted on. Runs 1 to 3 are the current RTL laid out with a fitted table
+(run 1 with the fit on 09ff55b, runs 2 and 3 with the fit on run 1, run 3 with a placement seed of 2).
 
-::
+.. list-table:: Median path wire delay error and total capacitance error of the global-route estimate
+   :header-rows: 1
+
+   * - Table
+     - Earlier layout
+     - 09ff55b
+     - Run 1
+     - Run 2
+     - Run 3
+   * - kit
+     - 12.3%, +15.3%
+     - 12.4%, +13.7%
+     - 12.0%, +14.0%
+     - 13.7%, +14.4%
+     - 15.2%, +13.8%
+   * - fitted on the earlier layout
+     - 12.3%, -0.5%
+     - 11.8%, -1.7%
+     -
+     -
+     -
+   * - fitted on 09ff55b
+     - 12.2%, +0.7%
+     - 10.9%, -0.6%
+     - 10.1%, -0.6%
+     -
+     -
+   * - fitted on run 1, committed
+     - 11.5%, +0.8%
+     - 12.2%, -0.4%
+     - 10.3%, -0.3%
+     - 8.3%, +0.0%
+     - 8.6%, -0.2%
+
+The bounded table brings the total capacitance from +14% to within 2% on every layout and keeps it there on layouts it
+was not fitted on. The wire delay error moves only from 12 to 15% down to 8 to 12%. What is left is not a matter of
+layer values. Arcs on nets shorter than 2 um are estimated 10% high and arcs on nets longer than 10 um 4% low, so the
+sign of a path's error follows its mix of short and long nets (the quarters of the paths by extracted wire delay read
+median errors of +7.5%, +12.1%, -6.5% and -2.5% on 09ff55b with the table fitted there). The short nets' resistance is
+mostly vias, whose values the extraction shares, so they are not fitted.
+
+Runs with the table
+-------------------
+
+The current RTL was laid out from synthesis to the final database four times: with the kit's values (run 0), with the
+table fitted on 09ff55b (run 1) and with the committed table (runs 2 and 3). The slacks are those that the flow's
+stage reports give (setup at the slow corner, hold the worst of the slow and fast corners), and the routed rows use
+the layout tool's own extraction. The last row is OpenRCX extraction with the kit's via values, timed in the layout
+tool.
+
+.. list-table:: Worst setup and hold slack in ps
+   :header-rows: 1
+
+   * - Stage
+     - Run 0, kit
+     - Run 1
+     - Run 2
+     - Run 3
+   * - placement
+     - 80.3, 36.8
+     - 80.5, 36.1
+     - 80.3, 33.6
+     - 81.6, 39.2
+   * - clock tree
+     - 51.1, 10.0
+     - 55.3, 10.3
+     - 59.0, 10.2
+     - 53.0, 9.9
+   * - global route
+     - 34.4, 12.5
+     - 36.7, 11.3
+     - 42.3, 11.2
+     - 45.8, 11.2
+   * - routed
+     - 42.4, 10.5
+     - 25.1, 10.9
+     - 28.5, 6.9
+     - 36.8, 10.8
+   * - final
+     - 42.0, 10.5
+     - 24.7, 10.9
+     - 28.0, 6.9
+     - 36.5, 10.9
+   * - final, OpenRCX setup
+     - 52.0
+     - 34.6
+     - 38.3
+     - 46.1
+
+On run 2 the check passes with the committed table::
 
     table    estimate      |delay|% bias%   cap%    est pF    ext pF  est WNS  ext WNS
-    table    global_route     7.7    +2.4    +0.0     40.81     40.81     53.1     56.0
-    RC_CORRELATION PASS wire_delay_error=7.7% total_capacitance_error=+0.0% paths=500
+    table    placement       15.9    -6.6    -2.8     39.77     40.93     37.6     38.3
+    table    global_route     8.3    +4.1    +0.0     40.93     40.93     41.6     38.3
+    RC_CORRELATION PASS wire_delay_error=8.3% total_capacitance_error=+0.0% paths=500 outside_band=0
 
-Clock skew
-----------
+The estimate's worst setup slack after global routing is 3.3 ps above the extracted one, where the kit's values put it
+14.7 ps below (23.6 against 38.3 ps). Run 3 passes as well, at 8.6% and -0.2%, with the estimate 1.3 ps below the
+extracted slack of 46.1 ps. With the kit's values the flow repaired against their pessimism after global routing, so
+run 0 ends with more extracted setup slack (52.0 ps) than runs 2 and 3 (38.3 and 46.1 ps) at the same area (15,743
+against 15,763 um2 on run 2). With the table, the global-route margin of 20 ps is all that the flow keeps for routing.
 
+On run 1 ``make clock_skew rc_correlation stage_margins`` gave a skew of 28.3 ps (pass) and stage margin losses of
+41.3, 18.0 and -28.2 ps against 60, 40 and 20 ps (pass), and the correlation check rejected the skew check's SPEF for
+its 1.0 ohm a via.
+
+Clock skew and stage margins of the earlier layout
+--------------------------------------------------
+
+These were measured on the earlier layout with the kit's values, on a SPEF that had the via values.
 ``scripts/clock_skew.py`` takes the clock arrival at every register of ``core_clk`` and at the eight SRAM clock pins,
 at each corner with the extracted SPEF.
 
@@ -177,21 +299,13 @@ at each corner with the extracted SPEF.
      - 153.0 to 173.9 ps
      - 25.1 ps
 
-::
-
-    fast: earliest u_allocation_lane[1].u_lane.level_queue[14]$_DFFE_PP_/CLK (register, 148.9 ps), latest u_fft_bank[0].u_sram.u_macro/clk (macro, 173.9 ps)
-    CLOCK_SKEW PASS skew=25.1ps limit=80ps corner=fast latency=148.9-173.9ps
-
 At the slow corner both ends are SRAM clock pins (``u_frame_buffer`` and ``u_delay_line[0]``). A routed trial that
 hung each SRAM on the leaf net of its nearest flip-flop, without the macro branch of the flow, read 191.3 ps at the
 slow corner, with ``u_delay_line[0]`` at 435.3 ps against 331.0 ps for the latest register.
 
-Stage margins
--------------
-
 ``scripts/stage_margins.py`` times each stage's database as the flow sees it (ideal clocks and placement estimates
 after placement, propagated clocks after the tree, the global router's estimate after global routing) with the
-platform's RC table, here the kit's, and compares it with the extracted routed database.
+platform's RC table and compares it with the extracted routed database.
 
 .. list-table::
    :header-rows: 1
@@ -213,23 +327,26 @@ platform's RC table, here the kit's, and compares it with the extracted routed d
      - -39.1 ps
      - 20 ps
 
-Every margin covers its stage's loss. The flow's own stage reports, which leave ``scan_en`` free and use the layout
-tool's estimates and extraction, read 80.7, 55.5, 44.0 and 44.2 ps for the same run. Their losses of 36.5, 11.3 and
--0.2 ps are also inside the margins. With the kit's values the global-route estimate is 39 ps pessimistic, and with
-the fitted table it is 2.9 ps from extracted, so the global-route figures will change once the flow reads the table.
-
 Bad inputs
 ----------
 
 ``tests/correlation/bad_inputs.py`` runs each check on a spoilt input and passes only when the check fails for that
-reason. All five cases failed their checks as intended: the extracted capacitance scaled by 1.3, a missing routed
-design, a core clock leaf net (``clknet_leaf_0_core_clk``) with 300 times its resistance (skew 248.7 ps against
-23.5 ps), stage margins of 0 and a platform without the clock tree margin.
+reason. All eight cases failed their checks as intended on run 1, and the five correlation and platform cases again on
+run 2 with the committed table: the extracted capacitance scaled by 1.3 (-23.1%), a missing routed design, the
+reference resistance cut to a tenth (rejected for its vias), the table with half its M6 resistance (outside its band,
+while the errors alone would pass at 8.6% and +0.1%), a table with another V2 resistance (refused by the platform), a
+core clock leaf net with 300 times its resistance (skew 102.6 ps), stage margins of 0 and a platform without the clock
+tree margin.
 
 Not covered
 -----------
 
-The table was fitted on a database that the kit's values produced. Once the flow estimates with it, repair will
-place and size differently, so the next routed run must be checked again with ``rc_fit.py --check``. The kit's rules
-file has one process corner, so the typical and fast skew use the same extraction as the slow corner. Hold, the
-transport clock and the shift mode were not examined here.
+The wire delay target is met on the two layouts built with the committed table (8.3% and 8.6%), but the same table
+reads 10.3% to 12.2% on the three layouts built with other values, so the target is not held with margin. The
+capacitance end of a band comes from one layout and moves between layouts (M2 0.111 to 0.124 fF/um, M6 0.096 to 0.116
+fF/um on the five layouts). The skew, the stage margins and ``make rc_correlation`` still read the SPEF that the skew
+check extracts without via resistance, and ``make rc_correlation`` and the stage margins time the estimates in
+OpenROAD, whose global routing differs from the flow's. On run 2 OpenROAD reads 13.7% and +18.0% with the committed
+table. The platform is regenerated when ``flow/platform.py`` changes but not when the table does. Hold at the fast
+corner reads 6.9 ps on run 2 in the flow's reports, against 10.5 ps on run 0 and 10.9 ps on run 3. Sign-off was not
+run on runs 0 to 3, and the transport clock and the shift mode were not examined here.

@@ -8,6 +8,8 @@ set_propagated_clock [all_clocks]
 
 set extracted $::env(EXTRACTED_SPEF)
 if {![file exists $extracted]} {
+    # the technology lef has no via resistance, so the extraction takes the kit's via values from here
+    source [file join [file dirname $::env(PLATFORM_TCL)] rc_kit.tcl]
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $extracted
 }

@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import shlex
 import statistics
 import subprocess
 import sys
@@ -22,11 +23,15 @@ CAPACITANCE_UNITS = {"FF": 1.0, "PF": 1e3}
 # a layer with less routed length than this keeps the kit's value
 MINIMUM_FIT_LENGTH_UM = 500.0
 
-# pull towards the kit's values, relative to the weight of the data
-RIDGE = 1e-3
+# a table value may differ from its band by the rounding of the written table
+BAND_TOLERANCE = 1e-3
 
 
 class MeasureError(Exception):
+    pass
+
+
+class ReferenceRejected(MeasureError):
     pass
 
 
@@ -153,20 +158,30 @@ def measure(arguments, table, work, extracted_spef):
     (work / "routing.tcl").write_text(routing_settings(arguments.routing, config))
     for stale in ("wire_arcs.tsv", "worst_slack.txt", "placement.spef", "global_route.spef"):
         (work / stale).unlink(missing_ok=True)
-    for required in (arguments.def_file, table, arguments.platform, arguments.sdc):
+    for required in (arguments.def_file, table, arguments.kit_table, arguments.platform, arguments.sdc):
         if not Path(required).exists():
             raise MeasureError(f"missing {required}")
     environment = dict(os.environ, FLOW_DIR=str(Path(__file__).resolve().parent.parent / "flow"),
                        PLATFORM_TCL=str(arguments.platform), THREADS=str(arguments.threads),
                        DESIGN_DEF=str(arguments.def_file), SDC_FILE=str(arguments.sdc), RC_TABLE=str(table),
+                       KIT_TABLE=str(arguments.kit_table),
                        WORK_DIR=str(work), EXTRACTED_SPEF=str(extracted_spef), PATH_COUNT=str(arguments.paths),
                        MIN_ROUTING_LAYER=config["MIN_ROUTING_LAYER"], MAX_ROUTING_LAYER=config["MAX_ROUTING_LAYER"],
                        MIN_CLOCK_LAYER=config["MIN_CLOCK_LAYER"], ROUTING_SETTINGS=str(work / "routing.tcl"))
     environment.pop("CORNERS", None)
     script = Path(__file__).resolve().parent / "rc_measure.tcl"
+
+    # the reference is always OpenRCX's, whichever timer measures the estimates
+    if not Path(extracted_spef).exists():
+        with open(work / "extract.log", "w") as log:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], stdout=log,
+                                    stderr=subprocess.STDOUT, env=dict(environment, MEASURE_STEP="extract"))
+        if result.returncode != 0 or not Path(extracted_spef).exists():
+            raise MeasureError(f"extraction failed (exit {result.returncode}), see {work / 'extract.log'}")
+
     with open(work / "measure.log", "w") as log:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)],
-                                stdout=log, stderr=subprocess.STDOUT, env=environment)
+        result = subprocess.run(shlex.split(arguments.command) + [str(script)], stdout=log,
+                                stderr=subprocess.STDOUT, env=dict(environment, MEASURE_STEP="measure"))
     if result.returncode != 0 or not (work / "wire_arcs.tsv").exists():
         raise MeasureError(f"measurement failed (exit {result.returncode}), see {work / 'measure.log'}")
 
@@ -194,14 +209,105 @@ def figures(work, extracted):
     return result
 
 
-def ridge_fit(matrix, target, prior, weight):
-    # least squares on factors of the prior, pulled towards 1 so that a layer with little data keeps its value
-    scaled = matrix * prior
-    normal = scaled.T @ scaled
-    strength = weight * numpy.trace(normal) / len(prior)
-    factors = numpy.linalg.solve(normal + strength * numpy.eye(len(prior)),
-                                 scaled.T @ target + strength * numpy.ones(len(prior)))
-    return numpy.maximum(factors, 0.05) * prior
+def read_rules_resistance(platform):
+    match = re.search(r"^set rcx_rules (\S+)", Path(platform).read_text(), re.M)
+    if not match:
+        raise MeasureError(f"{platform}: no extraction rules")
+    lines = Path(match.group(1)).read_text().splitlines()
+    resistance = {}
+    for index, line in enumerate(lines):
+        found = re.fullmatch(r"Metal (\d+) RESOVER 0", line.strip())
+        if found and lines[index + 1].startswith("DIST"):
+            # ohm/nm of a minimum width wire, the same number in kohm/um
+            resistance[f"M{found.group(1)}"] = float(lines[index + 2].split()[-1])
+    if not resistance:
+        raise MeasureError(f"{match.group(1)}: no wire resistance")
+    return resistance
+
+
+def routed_values(work, extracted):
+    # per layer resistance and capacitance of the extracted nets over their detailed route lengths, with a
+    # resistance for each via and a capacitance for each net
+    lengths, via_counts = read_lengths(work / "detailed_lengths.txt")
+    names = [name for name in lengths if name in extracted and sum(lengths[name].values()) > 0]
+    layers = [layer for layer in LAYERS
+              if sum(lengths[name].get(layer, 0.0) for name in names) >= MINIMUM_FIT_LENGTH_UM]
+    matrix = numpy.array([[lengths[name].get(layer, 0.0) for layer in layers] + [via_counts[name], 1.0]
+                          for name in names])
+    capacitance = numpy.linalg.lstsq(matrix, numpy.array([extracted[name][0] for name in names]), rcond=None)[0]
+    resistance = numpy.linalg.lstsq(matrix[:, :-1], numpy.array([extracted[name][1] / 1e3 for name in names]),
+                                    rcond=None)[0]
+    values = {layer: (float(resistance[index]), float(capacitance[index])) for index, layer in enumerate(layers)}
+    return values, float(resistance[len(layers)])
+
+
+def check_reference(via_resistance, kit_vias):
+    # an extraction without the kit's via values leaves about 1 ohm for each via
+    floor = min(kit_vias.values()) / 2
+    if via_resistance < floor:
+        raise ReferenceRejected(f"reference SPEF has {1e3 * via_resistance:.1f} ohm a via, below "
+                                f"{1e3 * floor:.1f}: extracted without the kit's via resistance")
+
+
+def layer_bands(kit_layers, rules_resistance, routed, layers):
+    # each value lies between the kit's and the one that this block's wires have: for resistance the extraction
+    # rules' minimum width wire, for capacitance the extracted nets over their detailed routes
+    bands = {}
+    for layer in layers:
+        kit_resistance, kit_capacitance = kit_layers[layer]
+        bands[layer] = (tuple(sorted((kit_resistance, rules_resistance[layer]))),
+                        tuple(sorted((kit_capacitance, routed[layer][1]))))
+    return bands
+
+
+def read_bands(path):
+    bands = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 9 and words[:2] == ["#", "band"] and words[3] == "R" and words[6] == "C":
+            bands[words[2]] = ((float(words[4]), float(words[5])), (float(words[7]), float(words[8])))
+    return bands
+
+
+def inside(value, low, high):
+    return low * (1 - BAND_TOLERANCE) <= value <= high * (1 + BAND_TOLERANCE)
+
+
+def band_faults(table_path, kit_layers, rules_resistance):
+    # the table must keep to the band it states, and the band must reach the kit's values and, for resistance,
+    # the rules' own; the capacitance end that a layout gave is only reported
+    table_layers = read_table(table_path)[0]
+    bands = read_bands(table_path)
+    faults = []
+    for layer, ((r_low, r_high), (c_low, c_high)) in bands.items():
+        resistance, capacitance = table_layers[layer]
+        if not inside(resistance, r_low, r_high):
+            faults.append(f"{layer} R {resistance:.4g} outside {r_low:.4g}-{r_high:.4g}")
+        if not inside(capacitance, c_low, c_high):
+            faults.append(f"{layer} C {capacitance:.4g} outside {c_low:.4g}-{c_high:.4g}")
+        kit_resistance, kit_capacitance = kit_layers[layer]
+        for name, value, low, high in (("kit R", kit_resistance, r_low, r_high),
+                                        ("rules R", rules_resistance[layer], r_low, r_high),
+                                        ("kit C", kit_capacitance, c_low, c_high)):
+            if not inside(value, low, high):
+                faults.append(f"{layer} band leaves out the {name} {value:.4g}")
+    for layer in table_layers:
+        if layer not in bands and table_layers[layer] != kit_layers.get(layer):
+            faults.append(f"{layer} differs from the kit without a band")
+    return faults
+
+
+def bounded_least_squares(matrix, target, low, high, start):
+    normal = matrix.T @ matrix
+    right = matrix.T @ target
+    values = numpy.clip(start, low, high)
+    for _ in range(500):
+        for index in range(len(values)):
+            if normal[index, index] <= 0:
+                continue
+            free = (right[index] - normal[index] @ values + normal[index, index] * values[index]) / normal[index, index]
+            values[index] = min(max(free, low[index]), high[index])
+    return values
 
 
 def read_arc_nets(path):
@@ -212,7 +318,7 @@ def read_arc_nets(path):
     return arcs
 
 
-def fit(work, extracted, table):
+def fit(work, extracted, table, bands):
     layers, vias, wires = table
     route_lengths, via_counts = read_lengths(work / "global_route_lengths.txt")
     clock_nets = set((work / "clock_nets.txt").read_text().split())
@@ -223,11 +329,12 @@ def fit(work, extracted, table):
 
     routed = [name for name, length in route_lengths.items()
               if name in extracted and name in estimated and sum(length.values()) > 0]
-    used = [layer for layer in LAYERS if layer in layers
-            and sum(route_lengths[name].get(layer, 0.0) for name in routed) >= MINIMUM_FIT_LENGTH_UM]
+    used = list(bands)
     lengths = numpy.array([[route_lengths[name].get(layer, 0.0) for layer in used] for name in routed])
     kit_resistance = numpy.array([layers[layer][0] for layer in used])
     kit_capacitance = numpy.array([layers[layer][1] for layer in used])
+    r_low, r_high = (numpy.array([bands[layer][0][side] for layer in used]) for side in (0, 1))
+    c_low, c_high = (numpy.array([bands[layer][1][side] for layer in used]) for side in (0, 1))
     vias_of = numpy.array([via_counts[name] * via_mean for name in routed])
 
     # the estimate counts less length than the router reports, by a factor of each layer that the kit's run shows
@@ -239,32 +346,28 @@ def fit(work, extracted, table):
     capacitance_length = numpy.clip(capacitance_length, 0.3, 1.5)
     resistance_length = numpy.clip(resistance_length, 0.3, 1.5)
 
-    # capacitance from the net totals of the signal nets, then one factor for the total over every net
-    signal = numpy.array([name not in clock_nets for name in routed])
+    # capacitance from the net totals, clock nets included, inside the bands
     effective = lengths * capacitance_length
-    capacitance = ridge_fit(effective[signal], numpy.array([extracted[name][0] for name in routed])[signal],
-                            kit_capacitance, RIDGE)
-    routed_names = set(routed)
-    rest = sum(estimated[name][0] for name in extracted if name in estimated and name not in routed_names)
-    factor = (sum(extracted[name][0] for name in extracted) - rest) / (effective @ capacitance).sum()
-    capacitance *= factor
+    capacitance = bounded_least_squares(effective, numpy.array([extracted[name][0] for name in routed]),
+                                        c_low, c_high, kit_capacitance)
 
     # resistance from the wire delays of the worst paths, each arc's delay taken as its net's resistance times
     # half the wire capacitance and the pins, which are most of the load on short nets
     arcs = read_arc_nets(work / "wire_arcs.tsv")
     row = {name: index for index, name in enumerate(routed)}
     kept = [arc for arc in arcs if arc[1] in row]
+    if not kept:
+        raise MeasureError("no routed net on the worst paths")
     path_count = max(arc[0] for arc in arcs) + 1
     reference = numpy.zeros(path_count)
     numpy.add.at(reference, numpy.array([arc[0] for arc in arcs]), numpy.array([arc[2] for arc in arcs]))
     fixed = numpy.zeros(path_count)
     numpy.add.at(fixed, numpy.array([arc[0] for arc in arcs if arc[1] not in row], dtype=int),
                  numpy.array([arc[3] for arc in arcs if arc[1] not in row]))
-    if not kept:
-        raise MeasureError("no routed net on the worst paths")
     timed = reference > 0
     rows = numpy.array([row[arc[1]] for arc in kept])
-    arc_table = {"path": numpy.array([arc[0] for arc in kept]), "estimate": numpy.array([arc[3] for arc in kept])}
+    arc_paths = numpy.array([arc[0] for arc in kept])
+    arc_estimates = numpy.array([arc[3] for arc in kept])
     resistance_lengths = lengths[rows] * resistance_length
     pins = numpy.array([arc[4] for arc in kept])
     capacitance_ratio = ((effective[rows] @ capacitance) / 2 + pins) / ((effective[rows] @ kit_capacitance) / 2 + pins)
@@ -273,19 +376,18 @@ def fit(work, extracted, table):
     def error(resistance):
         scale = capacitance_ratio * (resistance_lengths @ resistance + vias_of[rows]) / kit_net_resistance
         estimate = fixed.copy()
-        numpy.add.at(estimate, arc_table["path"], arc_table["estimate"] * scale)
+        numpy.add.at(estimate, arc_paths, arc_estimates * scale)
         return numpy.median(numpy.abs(estimate[timed] / reference[timed] - 1.0))
 
-    resistance = kit_resistance.copy()
-    steps = numpy.exp(numpy.linspace(-1.0, 1.0, 41))
+    resistance = numpy.clip(kit_resistance, r_low, r_high)
     for _ in range(4):
         for index in range(len(used)):
             trials = []
-            for step in steps:
+            for value in numpy.linspace(r_low[index], r_high[index], 21):
                 trial = resistance.copy()
-                trial[index] = kit_resistance[index] * step
-                trials.append((error(trial), abs(numpy.log(step)), step))
-            resistance[index] = kit_resistance[index] * min(trials)[2]
+                trial[index] = value
+                trials.append((round(error(trial), 4), abs(numpy.log(value / kit_resistance[index])), value))
+            resistance[index] = min(trials)[2]
 
     for layer, r, c in zip(used, resistance, capacitance):
         fitted_layers[layer] = (float(r), float(c))
@@ -301,16 +403,19 @@ def fit(work, extracted, table):
         steiner_resistance = sum(placement[name][1] for name in chosen) / 1e3 / r_old
         fitted_wires[kind] = (sum(extracted[name][1] for name in chosen) / 1e3 / steiner_resistance,
                               sum(extracted[name][0] for name in chosen) / steiner)
-    return fitted_layers, vias, fitted_wires, used, error(kit_resistance), error(resistance)
+    return fitted_layers, vias, fitted_wires, used, error(numpy.clip(kit_resistance, r_low, r_high)), error(resistance)
 
 
-def write_table(path, fitted, source):
+def write_table(path, fitted, source, bands):
     layers, vias, wires, used = fitted[:4]
     kept = [layer for layer in layers if layer not in used]
     lines = [
         f"# generated by scripts/rc_fit.py from OpenRCX extraction of {source}, do not edit",
-        f"# kohm/um and fF/um, with the kit's values on {' '.join(kept)}",
+        f"# kohm/um and fF/um, with the kit's values on {' '.join(kept)} and on the vias",
     ]
+    for layer in used:
+        (r_low, r_high), (c_low, c_high) = bands[layer]
+        lines.append(f"# band {layer} R {r_low:.6g} {r_high:.6g} C {c_low:.6g} {c_high:.6g}")
     for layer in LAYERS:
         if layer in layers:
             resistance, capacitance = layers[layer]
@@ -330,11 +435,19 @@ def summary_line(name, result, kind):
             f"{figures_of['capacitance_pf'][1]:9.2f} {result['slack'][kind]:8.1f} {result['slack']['extracted']:8.1f}")
 
 
+def reference_bands(arguments, work, extracted, kit):
+    routed, via_resistance = routed_values(work, extracted)
+    check_reference(via_resistance, kit[1])
+    rules = read_rules_resistance(arguments.platform)
+    layers = [layer for layer in routed if layer in kit[0] and layer in rules]
+    return layer_bands(kit[0], rules, routed, layers), via_resistance, routed, rules
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path, help="routed DEF")
     parser.add_argument("--platform", type=Path, default=Path("build/audio_decoder/platform/platform.tcl"))
-    parser.add_argument("--kit-table", type=Path, help="RC table of the kit, default rc.tcl beside the platform")
+    parser.add_argument("--kit-table", type=Path, help="RC table of the kit, default rc_kit.tcl beside the platform")
     parser.add_argument("--table", type=Path, default=Path("flow/rc_table.tcl"))
     parser.add_argument("--spef", type=Path, help="extracted SPEF, written by extraction when missing")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/func.sdc"))
@@ -343,43 +456,64 @@ def main():
     parser.add_argument("--work", type=Path, default=Path("build/audio_decoder/correlation"))
     parser.add_argument("--paths", type=int, default=500)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--command", default="openroad -no_init -no_splash -exit",
+                        help="timer that runs the measurement script, best the one that the flow estimates with")
     parser.add_argument("--check", action="store_true", help="measure the table against extraction, no fit")
     arguments = parser.parse_args()
 
     spef = arguments.spef or arguments.work / "extracted.spef"
+    arguments.kit_table = arguments.kit_table or arguments.platform.parent / "rc_kit.tcl"
+    kit_table = arguments.kit_table
     header = "table    estimate      |delay|% bias%   cap%    est pF    ext pF  est WNS  ext WNS"
     try:
         if arguments.check:
             measure(arguments, arguments.table, arguments.work / "check", spef)
-            result = figures(arguments.work / "check", read_spef(spef))
+            extracted = read_spef(spef)
+            kit = read_table(kit_table)
+            _, via_resistance, routed, rules = reference_bands(arguments, arguments.work / "check", extracted, kit)
+            result = figures(arguments.work / "check", extracted)
+            faults = band_faults(arguments.table, kit[0], rules)
             print(header)
             for kind in ("placement", "global_route"):
                 print(summary_line("table", result, kind))
+            print(f"reference via resistance {1e3 * via_resistance:.1f} ohm, routed capacitance fF/um " +
+                  " ".join(f"{layer} {values[1]:.3f}" for layer, values in routed.items()))
+            for fault in faults:
+                print(f"band: {fault}")
             route = result["global_route"]
             passed = (result["paths"] >= MINIMUM_PATHS and route["delay_error"] <= DELAY_ERROR_LIMIT
-                      and abs(route["capacitance_error"]) <= CAPACITANCE_ERROR_LIMIT)
+                      and abs(route["capacitance_error"]) <= CAPACITANCE_ERROR_LIMIT and not faults)
             print(f"RC_CORRELATION {'PASS' if passed else 'FAIL'} wire_delay_error={route['delay_error']:.1f}% "
-                  f"total_capacitance_error={route['capacitance_error']:+.1f}% paths={result['paths']}")
+                  f"total_capacitance_error={route['capacitance_error']:+.1f}% paths={result['paths']} "
+                  f"outside_band={len(faults)}")
             return 0 if passed else 1
 
-        kit_table = arguments.kit_table or arguments.platform.parent / "rc.tcl"
         measure(arguments, kit_table, arguments.work / "kit", spef)
         extracted = read_spef(spef)
+        kit = read_table(kit_table)
+        bands = reference_bands(arguments, arguments.work / "kit", extracted, kit)[0]
         before = figures(arguments.work / "kit", extracted)
-        fitted = fit(arguments.work / "kit", extracted, read_table(kit_table))
-        write_table(arguments.table, fitted, f"the routed {arguments.def_file.name}")
+        fitted = fit(arguments.work / "kit", extracted, kit, bands)
+        source = f"the routed {arguments.def_file.name}"
+        write_table(arguments.table, fitted, source, bands)
         measure(arguments, arguments.table, arguments.work / "fitted", spef)
         after = figures(arguments.work / "fitted", extracted)
 
-        # the estimate is linear in the layer capacitances, so one more factor takes out what the fit left
+        # the estimate is linear in the layer capacitances, so one more factor takes out what the fit left,
+        # as far as the bands allow
         factor = 1.0 / (1.0 + after["global_route"]["capacitance_error"] / 100.0)
         layers, vias, wires, used = fitted[:4]
         for layer in used:
             resistance, capacitance = layers[layer]
-            layers[layer] = (resistance, capacitance * factor)
-        write_table(arguments.table, fitted, f"the routed {arguments.def_file.name}")
+            low, high = bands[layer][1]
+            layers[layer] = (resistance, min(max(capacitance * factor, low), high))
+        write_table(arguments.table, fitted, source, bands)
         measure(arguments, arguments.table, arguments.work / "fitted", spef)
         after = figures(arguments.work / "fitted", extracted)
+    except ReferenceRejected as error:
+        print(f"rc_fit: {error}")
+        print("RC_CORRELATION FAIL reference rejected")
+        return 1
     except (MeasureError, OSError, KeyError, ValueError) as error:
         print(f"rc_fit: {error}")
         print("RC_CORRELATION FAIL measurement did not run")

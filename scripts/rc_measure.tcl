@@ -1,10 +1,19 @@
 source $::env(FLOW_DIR)/read_libraries.tcl
 read_def $::env(DESIGN_DEF)
 
+# reference extraction, in a session of its own so that another timer may run the measurement
+# the technology lef has no via resistance and the extractor takes it from the cut layers, so the kit's values are
+# set first, as in the sign-off extraction. without them every via counts as 0 ohm
+if {$::env(MEASURE_STEP) eq "extract"} {
+    source $::env(KIT_TABLE)
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $::env(EXTRACTED_SPEF)
+    exit
+}
+
 # port budgets follow the tree, as in the flow after clock tree synthesis
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(RC_TABLE)
 set_propagated_clock [all_clocks]
 set work $::env(WORK_DIR)
 
@@ -68,13 +77,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 write_lines $work/clock_nets.txt $clock_nets
 
-# extracted parasitics, from an earlier extraction where one is given
-set extracted $::env(EXTRACTED_SPEF)
-if {![file exists $extracted]} {
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $extracted
-}
-read_spef $extracted
+# extracted parasitics, then the table under test
+read_spef $::env(EXTRACTED_SPEF)
+source $::env(RC_TABLE)
 set slacks [list "extracted [sta::worst_slack -max]"]
 
 # worst setup paths, one per endpoint

@@ -13,6 +13,7 @@ parser.add_argument("--routed", default="6_final.def")
 parser.add_argument("--spef", type=Path, required=True, help="extracted SPEF of the routed design")
 parser.add_argument("--table", type=Path, default=Path("flow/rc_table.tcl"))
 parser.add_argument("--work", type=Path, default=Path("build/audio_decoder/correlation/tests"))
+parser.add_argument("--command", help="timer for the correlation measurement, as rc_fit.py takes it")
 parser.add_argument("--cases", nargs="+", help="run only these cases")
 arguments = parser.parse_args()
 arguments.work.mkdir(parents=True, exist_ok=True)
@@ -22,6 +23,12 @@ routed = arguments.results / arguments.routed
 def run(*command):
     result = subprocess.run([sys.executable, *map(str, command)], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
+
+
+def check_correlation(spef, table, work):
+    timer = ["--command", arguments.command] if arguments.command else []
+    return run("scripts/rc_fit.py", routed, "--check", "--spef", spef, "--table", table,
+               "--platform", arguments.platform, "--work", work, *timer)
 
 
 def rewrite_spef(target, change):
@@ -51,8 +58,7 @@ def scaled_capacitance():
         return scale_last(line, 1.3) if section == "*CAP" and line.strip() else line
 
     rewrite_spef(spef, change)
-    code, output = run("scripts/rc_fit.py", routed, "--check", "--spef", spef, "--table", arguments.table,
-                       "--platform", arguments.platform, "--work", arguments.work / "scaled")
+    code, output = check_correlation(spef, arguments.table, arguments.work / "scaled")
     match = re.search(r"^RC_CORRELATION FAIL .*total_capacitance_error=(\S+)%", output, re.M)
     return code != 0 and match and abs(float(match.group(1))) > 5.0, output
 
@@ -62,6 +68,46 @@ def missing_routed_design():
                        "--table", arguments.table, "--platform", arguments.platform,
                        "--work", arguments.work / "missing")
     return code != 0 and "RC_CORRELATION FAIL" in output, output
+
+
+def reference_without_vias():
+    # a tenth of every resistance leaves the vias as little as an extraction without the kit's via values does
+    spef = arguments.work / "resistance_x0.1.spef"
+    section = None
+
+    def change(net, line):
+        nonlocal section
+        if line.startswith("*"):
+            section = line.split()[0]
+            return line
+        return scale_last(line, 0.1) if section == "*RES" and line.strip() else line
+
+    rewrite_spef(spef, change)
+    code, output = check_correlation(spef, arguments.table, arguments.work / "vias")
+    return code != 0 and "without the kit's via resistance" in output, output
+
+
+def table_outside_band():
+    table = arguments.work / "m6_half_resistance.tcl"
+    lines = []
+    for line in arguments.table.read_text().splitlines():
+        words = line.split()
+        if words[:3] == ["set_layer_rc", "-layer", "M6"]:
+            words[4] = f"{float(words[4]) * 0.5:.6g}"
+            line = " ".join(words)
+        lines.append(line)
+    table.write_text("\n".join(lines) + "\n")
+    code, output = check_correlation(arguments.spef, table, arguments.work / "band")
+    match = re.search(r"^RC_CORRELATION FAIL .*outside_band=(\d+)", output, re.M)
+    return code != 0 and match and int(match.group(1)) > 0 and "band: M6 R" in output, output
+
+
+def platform_via_changed():
+    table = arguments.work / "v2_changed.tcl"
+    table.write_text(re.sub(r"^(set_layer_rc -via V2 -resistance) \S+", r"\1 0.001", arguments.table.read_text(),
+                            flags=re.M))
+    code, output = run("flow/platform.py", "--out", arguments.work / "platform", "--rc-table", table)
+    return code != 0 and "changes the kit's via resistance on V2" in output, output
 
 
 def slow_leaf():
@@ -126,6 +172,9 @@ def missing_margin():
 cases = {
     "capacitance": ("extracted capacitance scaled by 1.3", scaled_capacitance),
     "routed": ("routed design missing", missing_routed_design),
+    "vias": ("reference resistance cut to a tenth", reference_without_vias),
+    "band": ("table with half the M6 resistance", table_outside_band),
+    "platform": ("table with another V2 resistance", platform_via_changed),
     "leaf": ("clock leaf net with 300 times its resistance", slow_leaf),
     "zero_margins": ("stage margins of 0", zero_margins),
     "missing_margin": ("no margin for the clock tree stage", missing_margin),

@@ -112,11 +112,29 @@ class Netlist:
                 stack.append((inputs["A"], inversion))
             elif self.is_inverter(name):
                 stack.append((inputs["A"], inversion ^ 1))
-            elif self.cells[name].startswith("AND2") and "scan_en" in inputs.values():
-                other = [value for value in inputs.values() if value != "scan_en"]
-                if len(other) == 1:
+            elif self.cells[name].startswith("AND2"):
+                enables = [value for value in inputs.values() if self.buffered_from(value) == "scan_en"]
+                other = [value for value in inputs.values() if value not in enables]
+                if len(enables) == 1 and len(other) == 1:
                     ends[other[0]] = inversion
         return ends
+
+    # the source of a net through buffers and assignments, since repair may buffer scan_en
+    def buffered_from(self, net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            sources = [source for source, target in self.assigns.items() if target == net]
+            if sources:
+                net = sources[0]
+                continue
+            if net not in self.drivers:
+                return net
+            name, _ = self.drivers[net]
+            if not self.is_buffer(name):
+                return net
+            net = self.pins[name]["A"]
+        return net
 
     def trace(self, chain):
         ends = self.chain_end_nets(f"scan_out[{chain}]")

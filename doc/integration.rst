@@ -87,15 +87,16 @@ top must not time paths between them.
    * - ``core_clk``
      - 1.111 ns
      - 30 ps, 8 ps
-     - 204 to 243 ps
-     - 121 to 155 ps
+     - 209 to 268 ps
+     - 126 to 160 ps
    * - ``transport_clk``
      - 4.0 ns
      - 120 ps, 8 ps
-     - 105 to 141 ps
-     - 67 to 92 ps
+     - 110 to 126 ps
+     - 70 to 84 ps
 
-The insertion delays are the earliest and latest register clock arrivals that the models give at a clock slew of 0.
+The insertion delays are the earliest and latest register clock arrivals, rising or falling, that the models of the
+layout of commit 01a94ea give at a clock slew of 0.
 The top's tree must balance its own registers that exchange data with the block against them.
 
 .. list-table::
@@ -185,7 +186,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9 only. Each i
 20 um after it). The top connects to them from above M9 or by abutting M9 straps. Inside, the grid has M1 and M2 rails,
 M5, M6 and M7 straps, and an M8 and M9 mesh, and the macros join it on M5.
 
-The static IR drop of 1.87% (VDD, 13.1 mV) was measured with the block fed at points on its M9 straps no denser than one
+The static IR drop of 1.88% (VDD, 13.2 mV) was measured with the block fed at points on its M9 straps no denser than one
 every 40 um, and with each macro at 1.5 mW. The drop of the top's grid down to those points adds to it, so the top's
 share of the 2% limit is the remainder.
 
@@ -205,7 +206,7 @@ the same corner and with the block's 5% derate at the top. The arcs are the inpu
 A model arc may read 2 ps optimistic at most, and pessimistic by up to 6% of the flat arrival or 5 ps, whichever is
 larger. The pessimistic bound was set after the arcs had been measured, to admit the hold arc at ``s_axis_tready``
 described below, so it shows that the models are safe rather than that they are tight. The largest differences on the
-layout of commit 09ff55b are the following.
+layout of commit 01a94ea are the following.
 
 .. list-table::
    :header-rows: 1
@@ -214,18 +215,18 @@ layout of commit 09ff55b are the following.
      - Largest setup difference
      - Largest hold difference
    * - SS
-     - -4.7 ps (``m_axis_tready``)
-     - -15.0 ps (``s_axis_tready``)
+     - -0.8 ps (``s_axis_tready``, ``m_axis_tvalid``)
+     - -17.6 ps (``s_axis_tready``)
    * - TT
-     - -1.0 ps (``s_axis_tready``)
-     - -12.6 ps (``s_axis_tready``)
+     - -0.4 ps (``s_axis_tready``)
+     - -12.2 ps (``s_axis_tready``)
    * - FF
-     - -0.7 ps (``s_axis_tready``)
-     - -10.3 ps (``s_axis_tready``)
+     - -0.4 ps (``m_axis_tvalid``)
+     - -9.3 ps (``s_axis_tready``)
 
-All other sampled arcs agree within 5.1 ps, and none reads optimistic by more than 0.1 ps. The models come from the layout
-tool's timer, whose early delays on the path to ``s_axis_tready`` are lower than OpenSTA's, so hold at that port reads
-pessimistic at the top. Flat timing with the netlist and SPEF is exact there.
+All other sampled arcs agree within 2.4 ps, and none reads optimistic by more than 0.1 ps. The models come from the
+layout tool's timer, whose early delays on the path to ``s_axis_tready`` are lower than OpenSTA's, so hold at that port
+reads pessimistic at the top. Flat timing with the netlist and SPEF is exact there.
 
 Not modelled
 ------------

@@ -107,10 +107,31 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 7,009.7
      - final_run.rst
+   * - routed 5
+     - 030a7a6
+     - GDS and whole sign-off, kit RC values
+     - +55.0 (sign-off)
+     - 0
+     - +11.8 (sign-off, FF)
+     - 0
+     - 0
+     - 6,956.6
+     - second_pass.rst
+   * - final 2
+     - 01a94ea
+     - GDS, whole sign-off with ``--record``, targets and views
+     - +38.7 (sign-off)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0
+     - 6,976.7
+     - second_pass.rst
 
 Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
 after the clock tree, and the standard-cell area without the 8,673 um2 of macros.
 
 Other records: ``lane_count.rst`` (cell counts and throughput for one to three lanes), ``netlist_reading.rst`` (a
 delay-line construct read differently by the mutant check's netlist), ``first_signoff.rst`` (the IR drop and port
-buffers of the first full sign-off) and ``rc_correlation.rst`` (the first per-layer RC fit).
+buffers of the first full sign-off), ``rc_correlation.rst`` (the RC fit, the cause of the correlation miss and the
+bounded table) and ``second_pass.rst`` (the reset handshake and the fitted table on the layout).

@@ -127,6 +127,16 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 6,976.7
      - second_pass.rst
+   * - grid trial
+     - f6219d1, M8 and M9 at 10 um pitch
+     - GDS and whole sign-off
+     - +51.2 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 6,980.9
+     - power_grid_trial.rst
 
 Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
 after the clock tree, and the standard-cell area without the 8,673 um2 of macros.
@@ -134,4 +144,5 @@ after the clock tree, and the standard-cell area without the 8,673 um2 of macros
 Other records: ``lane_count.rst`` (cell counts and throughput for one to three lanes), ``netlist_reading.rst`` (a
 delay-line construct read differently by the mutant check's netlist), ``first_signoff.rst`` (the IR drop and port
 buffers of the first full sign-off), ``rc_correlation.rst`` (the RC fit, the cause of the correlation miss and the
-bounded table) and ``second_pass.rst`` (the reset handshake and the fitted table on the layout).
+bounded table), ``second_pass.rst`` (the reset handshake and the fitted table on the layout) and
+``power_grid_trial.rst`` (a denser M8 and M9 mesh, which lowers the drop but was not adopted).

@@ -33,8 +33,10 @@ The mesh works as intended, and the remaining drop sits in the macros' own conne
 trial was not adopted, because the RC correlation check failed on it. Its global-route estimate reads 8.6% high on
 the median path (bias) against 4.1% on the final layout, and the 500 worst paths are a different set, with setup at
 +50.6 ps instead of +38.3 ps in the check's extraction. The table was fitted on a layout with the sparse mesh, and the
-figure depends on which paths are worst. The mesh can only be adopted together with a table fitted on a layout
-that has it, followed by a run that uses the table, which did not fit in this pass.
+figure depends on which paths are worst. A table fitted on the trial layout itself, within the same bands, read
+13.9% there (the fit's own model of the error gave 10.2%), so a refit alone would not have passed either. The
+per-layer table meets the target on the final layout, but the figure moves by several points between layouts that
+differ only above the signal layers, and the 10% target is not met robustly.
 
 ::
 

@@ -37,11 +37,6 @@ name = "fakeram7_256x32"
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
-# the outline fixed at RTL freeze: 135.0 x 213.84 um of die from a starting utilization of 53%
-[[goal]]
-figure = "die_area_um2"
-max = 28869
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -169,11 +169,13 @@ clock_skew: $(RESULTS_DIR)/6_final.odb
 
 rc_correlation: clock_skew
 	python3 scripts/rc_fit.py $(RESULTS_DIR)/6_final.def --check --table flow/rc_table.tcl --platform $(PLATFORM_TCL) \
-	    --spef $(TARGETS_DIR)/6_final.spef --work $(TARGETS_DIR)/rc --threads 4 --command "$(ESTIMATE_TIMER)"
+	    --spef $(TARGETS_DIR)/6_final.spef --guides $(RESULTS_DIR)/5_1_global_route.guide --work $(TARGETS_DIR)/rc \
+	    --threads 4 --command "$(ESTIMATE_TIMER)"
 
 stage_margins: clock_skew
 	python3 scripts/stage_margins.py $(RESULTS_DIR) --platform $(PLATFORM_TCL) --spef $(TARGETS_DIR)/6_final.spef \
-	    --work $(TARGETS_DIR)/margins --threads 4
+	    --work $(TARGETS_DIR)/margins --threads 4 --command "$(ESTIMATE_TIMER)" \
+	    --compare-command "openroad -no_init -no_splash -exit"
 
 # the routed netlist keeps the chains that placement stitched, with clock and hold buffers added
 scan_shift_final: $(RESULTS_DIR)/6_final.odb

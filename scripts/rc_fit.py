@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shlex
@@ -158,7 +159,8 @@ def measure(arguments, table, work, extracted_spef):
     (work / "routing.tcl").write_text(routing_settings(arguments.routing, config))
     for stale in ("wire_arcs.tsv", "worst_slack.txt", "placement.spef", "global_route.spef"):
         (work / stale).unlink(missing_ok=True)
-    for required in (arguments.def_file, table, arguments.kit_table, arguments.platform, arguments.sdc):
+    for required in (arguments.def_file, table, arguments.kit_table, arguments.platform, arguments.sdc,
+                     *([arguments.guides] if arguments.guides else [])):
         if not Path(required).exists():
             raise MeasureError(f"missing {required}")
     environment = dict(os.environ, FLOW_DIR=str(Path(__file__).resolve().parent.parent / "flow"),
@@ -167,7 +169,8 @@ def measure(arguments, table, work, extracted_spef):
                        KIT_TABLE=str(arguments.kit_table),
                        WORK_DIR=str(work), EXTRACTED_SPEF=str(extracted_spef), PATH_COUNT=str(arguments.paths),
                        MIN_ROUTING_LAYER=config["MIN_ROUTING_LAYER"], MAX_ROUTING_LAYER=config["MAX_ROUTING_LAYER"],
-                       MIN_CLOCK_LAYER=config["MIN_CLOCK_LAYER"], ROUTING_SETTINGS=str(work / "routing.tcl"))
+                       MIN_CLOCK_LAYER=config["MIN_CLOCK_LAYER"], ROUTING_SETTINGS=str(work / "routing.tcl"),
+                       GUIDES=str(arguments.guides or ""))
     environment.pop("CORNERS", None)
     script = Path(__file__).resolve().parent / "rc_measure.tcl"
 
@@ -184,6 +187,16 @@ def measure(arguments, table, work, extracted_spef):
                                 stderr=subprocess.STDOUT, env=dict(environment, MEASURE_STEP="measure"))
     if result.returncode != 0 or not (work / "wire_arcs.tsv").exists():
         raise MeasureError(f"measurement failed (exit {result.returncode}), see {work / 'measure.log'}")
+
+
+# layouts are measured side by side, each with the thread count given
+def measure_layouts(arguments, table, jobs):
+    def run(job):
+        design, guides, work, extraction = job
+        measure(argparse.Namespace(**dict(vars(arguments), def_file=design, guides=guides)), table, work, extraction)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(jobs)) as pool:
+        list(pool.map(run, jobs))
 
 
 def percent(estimate, reference):
@@ -318,23 +331,17 @@ def read_arc_nets(path):
     return arcs
 
 
-def fit(work, extracted, table, bands):
+def fit_data(work, extracted, table, used):
     layers, vias, wires = table
     route_lengths, via_counts = read_lengths(work / "global_route_lengths.txt")
-    clock_nets = set((work / "clock_nets.txt").read_text().split())
-    placement = read_spef(work / "placement.spef")
     estimated = read_spef(work / "global_route.spef")
-    fitted_layers = dict(layers)
     via_mean = sum(vias.values()) / len(vias)
 
     routed = [name for name, length in route_lengths.items()
               if name in extracted and name in estimated and sum(length.values()) > 0]
-    used = list(bands)
     lengths = numpy.array([[route_lengths[name].get(layer, 0.0) for layer in used] for name in routed])
     kit_resistance = numpy.array([layers[layer][0] for layer in used])
     kit_capacitance = numpy.array([layers[layer][1] for layer in used])
-    r_low, r_high = (numpy.array([bands[layer][0][side] for layer in used]) for side in (0, 1))
-    c_low, c_high = (numpy.array([bands[layer][1][side] for layer in used]) for side in (0, 1))
     vias_of = numpy.array([via_counts[name] * via_mean for name in routed])
 
     # the estimate counts less length than the router reports, by a factor of each layer that the kit's run shows
@@ -346,40 +353,77 @@ def fit(work, extracted, table, bands):
     capacitance_length = numpy.clip(capacitance_length, 0.3, 1.5)
     resistance_length = numpy.clip(resistance_length, 0.3, 1.5)
 
-    # capacitance from the net totals, clock nets included, inside the bands
-    effective = lengths * capacitance_length
-    capacitance = bounded_least_squares(effective, numpy.array([extracted[name][0] for name in routed]),
-                                        c_low, c_high, kit_capacitance)
-
-    # resistance from the wire delays of the worst paths, each arc's delay taken as its net's resistance times
-    # half the wire capacitance and the pins, which are most of the load on short nets
     arcs = read_arc_nets(work / "wire_arcs.tsv")
     row = {name: index for index, name in enumerate(routed)}
     kept = [arc for arc in arcs if arc[1] in row]
     if not kept:
-        raise MeasureError("no routed net on the worst paths")
+        raise MeasureError(f"{work}: no routed net on the worst paths")
     path_count = max(arc[0] for arc in arcs) + 1
     reference = numpy.zeros(path_count)
     numpy.add.at(reference, numpy.array([arc[0] for arc in arcs]), numpy.array([arc[2] for arc in arcs]))
     fixed = numpy.zeros(path_count)
     numpy.add.at(fixed, numpy.array([arc[0] for arc in arcs if arc[1] not in row], dtype=int),
                  numpy.array([arc[3] for arc in arcs if arc[1] not in row]))
-    timed = reference > 0
     rows = numpy.array([row[arc[1]] for arc in kept])
-    arc_paths = numpy.array([arc[0] for arc in kept])
-    arc_estimates = numpy.array([arc[3] for arc in kept])
-    resistance_lengths = lengths[rows] * resistance_length
-    pins = numpy.array([arc[4] for arc in kept])
-    capacitance_ratio = ((effective[rows] @ capacitance) / 2 + pins) / ((effective[rows] @ kit_capacitance) / 2 + pins)
-    kit_net_resistance = resistance_lengths @ kit_resistance + vias_of[rows]
+    effective = lengths * capacitance_length
+    return {
+        "effective": effective,
+        "capacitance_target": numpy.array([extracted[name][0] for name in routed]),
+        "reference": reference,
+        "fixed": fixed,
+        "timed": reference > 0,
+        "arc_paths": numpy.array([arc[0] for arc in kept]),
+        "arc_estimates": numpy.array([arc[3] for arc in kept]),
+        "resistance_lengths": lengths[rows] * resistance_length,
+        "arc_effective": effective[rows],
+        "pins": numpy.array([arc[4] for arc in kept]),
+        "arc_vias": vias_of[rows],
+        "kit_resistance": kit_resistance,
+        "kit_capacitance": kit_capacitance,
+    }
 
+
+def fit(layouts, table, bands):
+    # layouts holds (work folder, extracted nets) of each routed layout that the table is fitted on
+    layers, vias, wires = table
+    fitted_layers = dict(layers)
+    used = list(bands)
+    data = [fit_data(work, extracted, table, used) for work, extracted in layouts]
+    kit_resistance = data[0]["kit_resistance"]
+    kit_capacitance = data[0]["kit_capacitance"]
+    r_low, r_high = (numpy.array([bands[layer][0][side] for layer in used]) for side in (0, 1))
+    c_low, c_high = (numpy.array([bands[layer][1][side] for layer in used]) for side in (0, 1))
+
+    # capacitance from the net totals of every layout, clock nets included, inside the bands
+    capacitance = bounded_least_squares(numpy.vstack([item["effective"] for item in data]),
+                                        numpy.concatenate([item["capacitance_target"] for item in data]),
+                                        c_low, c_high, kit_capacitance)
+
+    # resistance from the wire delays of the worst paths, each arc's delay taken as its net's resistance times
+    # half the wire capacitance and the pins, which are most of the load on short nets
+    for item in data:
+        half_wire = item["arc_effective"] / 2
+        item["capacitance_ratio"] = (half_wire @ capacitance + item["pins"]) / (half_wire @ kit_capacitance + item["pins"])
+        item["kit_net_resistance"] = item["resistance_lengths"] @ kit_resistance + item["arc_vias"]
+
+    def errors(resistance):
+        medians = []
+        for item in data:
+            scale = item["capacitance_ratio"] * (item["resistance_lengths"] @ resistance + item["arc_vias"]) \
+                / item["kit_net_resistance"]
+            estimate = item["fixed"].copy()
+            numpy.add.at(estimate, item["arc_paths"], item["arc_estimates"] * scale)
+            timed = item["timed"]
+            medians.append(float(numpy.median(numpy.abs(estimate[timed] / item["reference"][timed] - 1.0))))
+        return medians
+
+    # the worst layout decides, so that the table holds on each of them
     def error(resistance):
-        scale = capacitance_ratio * (resistance_lengths @ resistance + vias_of[rows]) / kit_net_resistance
-        estimate = fixed.copy()
-        numpy.add.at(estimate, arc_paths, arc_estimates * scale)
-        return numpy.median(numpy.abs(estimate[timed] / reference[timed] - 1.0))
+        medians = errors(resistance)
+        return max(medians) + 1e-3 * sum(medians) / len(medians)
 
     resistance = numpy.clip(kit_resistance, r_low, r_high)
+    start = errors(resistance)
     for _ in range(4):
         for index in range(len(used)):
             trials = []
@@ -394,16 +438,22 @@ def fit(work, extracted, table, bands):
 
     # single values for the placement estimate, as ratios of totals over the steiner lengths
     fitted_wires = {}
-    for kind, members in (("signal", lambda name: name not in clock_nets), ("clock", lambda name: name in clock_nets)):
+    for kind in ("signal", "clock"):
         r_old, c_old = wires[kind]
-        chosen = [name for name in extracted if members(name) and placement.get(name, (0.0, 0.0))[0] > 0]
-        if not chosen:
-            raise MeasureError(f"no {kind} nets with a placement estimate")
-        steiner = sum(placement[name][0] for name in chosen) / c_old
-        steiner_resistance = sum(placement[name][1] for name in chosen) / 1e3 / r_old
-        fitted_wires[kind] = (sum(extracted[name][1] for name in chosen) / 1e3 / steiner_resistance,
-                              sum(extracted[name][0] for name in chosen) / steiner)
-    return fitted_layers, vias, fitted_wires, used, error(numpy.clip(kit_resistance, r_low, r_high)), error(resistance)
+        steiner = steiner_resistance = total_resistance = total_capacitance = 0.0
+        for work, extracted in layouts:
+            clock_nets = set((work / "clock_nets.txt").read_text().split())
+            placement = read_spef(work / "placement.spef")
+            chosen = [name for name in extracted if ((name in clock_nets) == (kind == "clock"))
+                      and placement.get(name, (0.0, 0.0))[0] > 0]
+            if not chosen:
+                raise MeasureError(f"no {kind} nets with a placement estimate")
+            steiner += sum(placement[name][0] for name in chosen) / c_old
+            steiner_resistance += sum(placement[name][1] for name in chosen) / 1e3 / r_old
+            total_resistance += sum(extracted[name][1] for name in chosen) / 1e3
+            total_capacitance += sum(extracted[name][0] for name in chosen)
+        fitted_wires[kind] = (total_resistance / steiner_resistance, total_capacitance / steiner)
+    return fitted_layers, vias, fitted_wires, used, start, errors(resistance)
 
 
 def write_table(path, fitted, source, bands):
@@ -459,6 +509,11 @@ def main():
     parser.add_argument("--command", default="openroad -no_init -no_splash -exit",
                         help="timer that runs the measurement script, best the one that the flow estimates with")
     parser.add_argument("--check", action="store_true", help="measure the table against extraction, no fit")
+    parser.add_argument("--source", help="layouts that the table is fitted on, as its header names them")
+    parser.add_argument("--guides", type=Path, help="global route guides that the flow wrote for the routed DEF; "
+                        "without them the measurement routes the placement again")
+    parser.add_argument("--layout", nargs=3, action="append", default=[], metavar=("DEF", "SPEF", "GUIDES"),
+                        help="another routed layout, its extracted SPEF and its guides, to fit on")
     arguments = parser.parse_args()
 
     spef = arguments.spef or arguments.work / "extracted.spef"
@@ -488,28 +543,51 @@ def main():
                   f"outside_band={len(faults)}")
             return 0 if passed else 1
 
-        measure(arguments, kit_table, arguments.work / "kit", spef)
-        extracted = read_spef(spef)
+        layouts = [(arguments.def_file, spef, arguments.guides)] + [
+            (Path(design), Path(extraction), Path(guides)) for design, extraction, guides in arguments.layout]
         kit = read_table(kit_table)
-        bands = reference_bands(arguments, arguments.work / "kit", extracted, kit)[0]
-        before = figures(arguments.work / "kit", extracted)
-        fitted = fit(arguments.work / "kit", extracted, kit, bands)
-        source = f"the routed {arguments.def_file.name}"
+        works = [arguments.work / (f"kit_{index}" if len(layouts) > 1 else "kit") for index in range(len(layouts))]
+        references = []
+        bands = {}
+        before = []
+        measure_layouts(arguments, kit_table, [(design, guides, work, extraction)
+                                               for (design, extraction, guides), work in zip(layouts, works)])
+        for (design, extraction, _), work in zip(layouts, works):
+            extracted = read_spef(extraction)
+            references.append(extracted)
+            before.append(figures(work, extracted))
+
+            # over several layouts each band reaches from the kit's value to the farthest value of a layout
+            for layer, ((r_low, r_high), (c_low, c_high)) in reference_bands(arguments, work, extracted, kit)[0].items():
+                if layer in bands:
+                    (r_low_all, r_high_all), (c_low_all, c_high_all) = bands[layer]
+                    r_low, r_high = min(r_low, r_low_all), max(r_high, r_high_all)
+                    c_low, c_high = min(c_low, c_low_all), max(c_high, c_high_all)
+                bands[layer] = ((r_low, r_high), (c_low, c_high))
+        fitted = fit(list(zip(works, references)), kit, bands)
+        source = arguments.source or "the routed " + ", ".join(str(design) for design, _, _ in layouts)
         write_table(arguments.table, fitted, source, bands)
-        measure(arguments, arguments.table, arguments.work / "fitted", spef)
-        after = figures(arguments.work / "fitted", extracted)
+
+        def measure_all(suffix):
+            folders = [arguments.work / (f"{suffix}_{index}" if len(layouts) > 1 else suffix)
+                       for index in range(len(layouts))]
+            measure_layouts(arguments, arguments.table, [(design, guides, work, extraction)
+                                                         for (design, extraction, guides), work in zip(layouts, folders)])
+            return [figures(work, extracted) for work, extracted in zip(folders, references)]
+
+        after = measure_all("fitted")
 
         # the estimate is linear in the layer capacitances, so one more factor takes out what the fit left,
         # as far as the bands allow
-        factor = 1.0 / (1.0 + after["global_route"]["capacitance_error"] / 100.0)
+        mean_error = sum(result["global_route"]["capacitance_error"] for result in after) / len(after)
+        factor = 1.0 / (1.0 + mean_error / 100.0)
         layers, vias, wires, used = fitted[:4]
         for layer in used:
             resistance, capacitance = layers[layer]
             low, high = bands[layer][1]
             layers[layer] = (resistance, min(max(capacitance * factor, low), high))
         write_table(arguments.table, fitted, source, bands)
-        measure(arguments, arguments.table, arguments.work / "fitted", spef)
-        after = figures(arguments.work / "fitted", extracted)
+        after = measure_all("fitted")
     except ReferenceRejected as error:
         print(f"rc_fit: {error}")
         print("RC_CORRELATION FAIL reference rejected")
@@ -520,11 +598,15 @@ def main():
         return 1
 
     print(header)
-    for kind in ("placement", "global_route"):
-        print(summary_line("kit", before, kind))
-        print(summary_line("fitted", after, kind))
-    print(f"resistance fitted on the worst paths: median wire delay error {100 * fitted[4]:.1f}% before "
-          f"and {100 * fitted[5]:.1f}% after, as the fit models it")
+    for index, (first, last) in enumerate(zip(before, after)):
+        if len(after) > 1:
+            print(f"layout {index}: {layouts[index][0]}")
+        for kind in ("placement", "global_route"):
+            print(summary_line("kit", first, kind))
+            print(summary_line("fitted", last, kind))
+    print("resistance fitted on the worst paths: median wire delay error by layout " +
+          " ".join(f"{100 * value:.1f}%" for value in fitted[4]) + " before and " +
+          " ".join(f"{100 * value:.1f}%" for value in fitted[5]) + " after, as the fit models it")
     print(f"wrote {arguments.table}")
     return 0
 

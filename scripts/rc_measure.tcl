@@ -103,7 +103,8 @@ estimate_parasitics -placement -spef_file $work/placement.spef
 lappend slacks "placement [sta::worst_slack -max]"
 set placement_delays [arc_delays $arcs]
 
-# global route estimate with set_layer_rc, on the same placement with its wires taken off
+# global route estimate with set_layer_rc, on the same placement with its wires taken off. the flow's own guides
+# are the routes that its global route stage timed, and the netlist does not change after that stage
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -112,7 +113,11 @@ foreach net [[ord::get_db_block] getNets] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(ROUTING_SETTINGS)
-global_route -allow_congestion
+if {$::env(GUIDES) ne ""} {
+    read_guides $::env(GUIDES)
+} else {
+    global_route -allow_congestion
+}
 report_wire_length -net [get_nets *] -global_route -verbose -file $work/global_route_lengths.txt
 estimate_parasitics -global_routing -spef_file $work/global_route.spef
 lappend slacks "global_route [sta::worst_slack -max]"

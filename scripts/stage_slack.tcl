@@ -12,25 +12,31 @@ if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
 }
 
+# the layers of each stage as the flow sets them, because the layout tool prices estimated wires by them
+if {$stage eq "place"} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+} else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
 switch $stage {
     place -
     cts {
         estimate_parasitics -placement
     }
     global_route {
-        set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-            -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+        # the guides are the routes that the global route stage timed last, after its incremental reroute
         source $::env(ROUTING_SETTINGS)
-        global_route -allow_congestion
+        read_guides $::env(GUIDES)
         estimate_parasitics -global_routing
     }
     routed {
-        set extracted $::env(EXTRACTED_SPEF)
-        if {![file exists $extracted]} {
-            extract_parasitics -ext_model_file $rcx_rules
-            write_spef $extracted
+        # no extraction here, which would leave every via at 0 ohm without the kit's table
+        if {![file exists $::env(EXTRACTED_SPEF)]} {
+            error "no extracted SPEF $::env(EXTRACTED_SPEF)"
         }
-        read_spef $extracted
+        read_spef $::env(EXTRACTED_SPEF)
     }
     default {
         error "unknown stage $stage"

@@ -28,6 +28,7 @@ def run(*command):
 def check_correlation(spef, table, work):
     timer = ["--command", arguments.command] if arguments.command else []
     return run("scripts/rc_fit.py", routed, "--check", "--spef", spef, "--table", table,
+               "--guides", arguments.results / "5_1_global_route.guide",
                "--platform", arguments.platform, "--work", work, *timer)
 
 
@@ -149,13 +150,17 @@ def slow_leaf():
     return bad_code != 0 and bad_verdict == "FAIL" and bad_skew > skews["clean"][2] + 20.0, output
 
 
+def check_margins(margins, work):
+    timer = ["--command", arguments.command] if arguments.command else []
+    return run("scripts/stage_margins.py", arguments.results, "--platform", arguments.platform,
+               "--margins", margins, "--spef", arguments.spef, "--stage", f"routed={routed}", "--work", work, *timer)
+
+
 def zero_margins():
     margins = arguments.work / "zero_margins.tcl"
     text = arguments.platform.read_text()
     margins.write_text(re.sub(r"^(set setup_margin_\w+) .*$", r"\1 0", text, flags=re.M))
-    code, output = run("scripts/stage_margins.py", arguments.results, "--platform", arguments.platform,
-                       "--margins", margins, "--spef", arguments.spef, "--stage", f"routed={routed}",
-                       "--work", arguments.work / "margins")
+    code, output = check_margins(margins, arguments.work / "margins")
     return code != 0 and re.search(r"^STAGE_MARGINS FAIL .*\d", output, re.M), output
 
 
@@ -163,10 +168,24 @@ def missing_margin():
     margins = arguments.work / "no_cts_margin.tcl"
     text = arguments.platform.read_text()
     margins.write_text(re.sub(r"^set setup_margin_cts .*$", "", text, flags=re.M))
-    code, output = run("scripts/stage_margins.py", arguments.results, "--platform", arguments.platform,
-                       "--margins", margins, "--spef", arguments.spef, "--stage", f"routed={routed}",
-                       "--work", arguments.work / "margins")
+    code, output = check_margins(margins, arguments.work / "margins")
     return code != 0 and "no setup margin for cts" in output, output
+
+
+def margin_below_loss():
+    # the global route margin goes 1 ps under the loss that a first run measures with the platform's margins,
+    # which that stage must pass for the case to show anything
+    code, output = check_margins(arguments.platform, arguments.work / "margins")
+    match = re.search(r"^STAGE_MARGINS \S+ .*\bglobal_route=(-?[\d.]+)/(-?[\d.]+)", output, re.M)
+    if not match or float(match.group(1)) > float(match.group(2)):
+        return False, output
+    margins = arguments.work / "global_route_margin_below_loss.tcl"
+    margin = float(match.group(1)) - 1.0
+    margins.write_text(re.sub(r"^set setup_margin_global_route .*$", f"set setup_margin_global_route {margin:.1f}",
+                              arguments.platform.read_text(), flags=re.M))
+    code, output = check_margins(margins, arguments.work / "margins")
+    row = re.search(r"^global_route +(?:\S+ +){4}(PASS|FAIL) ", output, re.M)
+    return code != 0 and row and row.group(1) == "FAIL" and "STAGE_MARGINS FAIL" in output, output
 
 
 cases = {
@@ -178,6 +197,7 @@ cases = {
     "leaf": ("clock leaf net with 300 times its resistance", slow_leaf),
     "zero_margins": ("stage margins of 0", zero_margins),
     "missing_margin": ("no margin for the clock tree stage", missing_margin),
+    "margin_below_loss": ("global route margin 1 ps below its measured loss", margin_below_loss),
 }
 passed = failed = 0
 for key, (label, case) in cases.items():

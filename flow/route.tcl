@@ -5,8 +5,9 @@ source $::env(FLOW_DIR)/read_constraints.tcl
 source $::env(FLOW_DIR)/scan_enable.tcl
 set_propagated_clock [all_clocks]
 
+# the router's own settings are kept with the tools, see DETAILED_ROUTE_ARGS
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1 {*}$::env(DETAILED_ROUTE_ARGS)
 check_wiring
 
 # asap7 has no antenna rules in its technology lef, so this check finds nothing to judge

@@ -89,7 +89,7 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
-# SoC feed points on a 40 um grid: every second M9 strap of each net, as the final DEF's special wires give them
+# SoC feed points on a 40 um grid: every fourth M9 strap of each net, as the final DEF's special wires give them
 # (VDD centered at x = 9.252 + 40k um, VSS at 6.052 + 40k um), at five heights 40 um apart about the die's middle
 sources.VDD = [["M9", 9.252, 27.0], ["M9", 9.252, 67.0], ["M9", 9.252, 107.0], ["M9", 9.252, 147.0], ["M9", 9.252, 187.0], ["M9", 49.252, 27.0], ["M9", 49.252, 67.0], ["M9", 49.252, 107.0], ["M9", 49.252, 147.0], ["M9", 49.252, 187.0], ["M9", 89.252, 27.0], ["M9", 89.252, 67.0], ["M9", 89.252, 107.0], ["M9", 89.252, 147.0], ["M9", 89.252, 187.0], ["M9", 129.252, 27.0], ["M9", 129.252, 67.0], ["M9", 129.252, 107.0], ["M9", 129.252, 147.0], ["M9", 129.252, 187.0]]
 sources.VSS = [["M9", 6.052, 27.0], ["M9", 6.052, 67.0], ["M9", 6.052, 107.0], ["M9", 6.052, 147.0], ["M9", 6.052, 187.0], ["M9", 46.052, 27.0], ["M9", 46.052, 67.0], ["M9", 46.052, 107.0], ["M9", 46.052, 147.0], ["M9", 46.052, 187.0], ["M9", 86.052, 27.0], ["M9", 86.052, 67.0], ["M9", 86.052, 107.0], ["M9", 86.052, 147.0], ["M9", 86.052, 187.0], ["M9", 126.052, 27.0], ["M9", 126.052, 67.0], ["M9", 126.052, 107.0], ["M9", 126.052, 147.0], ["M9", 126.052, 187.0]]

@@ -25,6 +25,23 @@ all: flow
 
 ci: lint cases-check units reset_domains clock_gates function four_state four_state_inject scan_chains flow check early equivalence scan_shift scan_shift_inject
 
+# under make -j ci the function checks take their own seven cores, with the clock gate check after them, and the
+# rest runs in turn on the layout's eight, with the early sign-off (one timing run a mode) beside the checks after
+# placement. scan_chains and scan_shift share a work folder, so they must never overlap
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+clock_gates: | function
+early equivalence: | check
+scan_chains: | equivalence
+scan_shift: | scan_chains
+scan_shift_inject: | scan_shift
+units: | scan_shift_inject
+lint: | units
+cases-check: | lint
+reset_domains: | cases-check
+four_state: | reset_domains
+four_state_inject: | four_state
+endif
+
 # the flow in CI ends at detailed placement
 flow: place
 

@@ -1,12 +1,13 @@
 # verification targets: testbench and mutants in sign-off, unit tests, generated cases
 
 FUNCTION_DIR = build/function
+FUNCTION_JOBS ?= 7
 
 .PHONY: function units cases cases-check reset_domains clock_gates
 
 # lock, design description, the twelve testbench runs, coverage and the mutants
 function:
-	signoff run signoff/audio_decoder.toml --only lock,design,bench,mutants,coverage --out $(FUNCTION_DIR)
+	signoff run signoff/audio_decoder.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(FUNCTION_DIR)
 
 units:
 	python3 tests/unit/lane/run_lane_bench.py --channels 200 --seed 1

@@ -13,9 +13,10 @@ LOG_DIR = $(BUILD_DIR)/logs
 PLATFORM_TCL = $(BUILD_DIR)/platform/platform.tcl
 SDC_FILE ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_HOME ?= /opt/orfs/flow
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-export PLATFORM_TCL SDC_FILE RESULTS_DIR
+export PLATFORM_TCL SDC_FILE RESULTS_DIR FLOW_HOME
 export FLOW_DIR = flow
 
 .PHONY: signoff signoff_run targets slvt_share clock_skew rc_correlation stage_margins idle_power scan_shift_final

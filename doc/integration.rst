@@ -1,51 +1,71 @@
 Integration notes
 =================
 
-``audio_decoder`` is delivered to chip integration as a hard block. Its views are written from the routed and
-extracted database of the layout run, so they describe exactly the layout in the GDS. The block is one flat level with
-eight SRAM macros inside, two asynchronous clocks and one supply pair, and it needs no budgets from the top other than
-the port delays given below.
+``audio_decoder`` is delivered to chip integration as a hard block. It is one flat level of 46,633 standard cells with
+eight SRAM macros inside, two asynchronous clocks (``core_clk`` at 900 MHz and ``transport_clk`` at 250 MHz) and one
+supply pair, in a die of 135.0 x 213.84 um. Its views are written from the routed and extracted database of the layout
+run, so they describe exactly the layout in the GDS. The figures below come from run final 3 (commit ad158e5) unless a
+row names another run. The block needs no budgets from the top other than the port delays and clock arrivals given
+here.
 
-Building the views
-------------------
+Views
+-----
 
-The views are a build product and are never committed. They are written from the final database of the same build
-folder, so ``make views`` first runs whatever part of the flow is out of date.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command
-     - Result
-   * - ``make views``
-     - every view below in ``build/audio_decoder/views``
-   * - ``make views_check``
-     - ``scripts/check_views.py`` on those views, then the same check on spoilt copies (``tests/views/bad_views.py``)
-
-The abstract, netlist, parasitics and constraints come from one session of the layout tool. Each timing model comes
-from a session of its own in which only that corner's libraries are loaded. With several corners in one session the
-fast model takes the slow clock-to-output delays, which hides hold misses at the top.
+The views are a build product and are never committed. ``make views`` writes them into ``build/audio_decoder/views``
+from the final database of the same build folder, and first runs whatever part of the flow is out of date. Each file is
+also a make target of its own, for example ``make build/audio_decoder/views/audio_decoder_fast.lib``.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``audio_decoder.gds``
-     - the layout, a copy of the GDS that the sign-off judged
-   * - ``audio_decoder.lef``
-     - abstract with the signal and supply pins and obstructions
-   * - ``audio_decoder_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model of the functional mode at each corner
-   * - ``audio_decoder.v``
-     - routed netlist without filler and decap cells, tap cells included
-   * - ``audio_decoder.spef``
-     - parasitics of the routed block with coupling capacitance, extracted with the kit's OpenRCX rules
-   * - ``audio_decoder_func.sdc``, ``audio_decoder_shift.sdc``
-     - the block's constraints of each mode, with the port delays resolved against this layout's clock arrival
+   * - View
+     - File
+     - Written by
+     - Log
+   * - layout
+     - ``audio_decoder.gds``
+     - copy of ``build/audio_decoder/final.gds`` from ``make gds``, the GDS that the sign-off judged
+     -
+   * - abstract
+     - ``audio_decoder.lef``
+     - physical session of ``flow/views.tcl``
+     - ``8_views.log``
+   * - netlist
+     - ``audio_decoder.v``
+     - physical session, without filler and decap cells, tap cells included
+     - ``8_views.log``
+   * - parasitics
+     - ``audio_decoder.spef``
+     - physical session, OpenRCX with the kit's rules and via resistances, coupling capacitance included
+     - ``8_views.log``
+   * - constraints, functional mode
+     - ``audio_decoder_func.sdc``
+     - physical session, from ``constraints/func.sdc``
+     - ``8_views.log``
+   * - constraints, shift mode
+     - ``audio_decoder_shift.sdc``
+     - physical session, from ``constraints/shift.sdc``
+     - ``8_views.log``
+   * - timing model, SS
+     - ``audio_decoder_slow.lib``
+     - model session with the slow libraries only
+     - ``8_views_slow.log``
+   * - timing model, TT
+     - ``audio_decoder_typical.lib``
+     - model session with the typical libraries only
+     - ``8_views_typical.log``
+   * - timing model, FF
+     - ``audio_decoder_fast.lib``
+     - model session with the fast libraries only
+     - ``8_views_fast.log``
 
-Corners
--------
+Each timing model comes from a session of its own, because with several corners loaded the fast model takes the slow
+clock-to-output delays, which hides hold misses at the top. The models describe the functional mode and are written
+with the constraints' driving cells removed, since the model counts the clock ports' driver into every arc. The two
+SDC files carry the port delays resolved against this layout's clock arrivals. The constraints folder holds no capture
+mode. With ``scan_en`` low the capture paths are the functional paths, which ``func.sdc`` times at the functional
+periods. ``make views_check`` runs ``scripts/check_views.py`` on the views and then the same check on spoilt copies
+(``tests/views/bad_views.py``).
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +87,108 @@ Corners
      - 0.77 V
      - 0 C
 
-The SRAM macros have typical views only, which the sign-off derates by 10%. Every arc that passes through a macro is
+The SRAM macros have typical views only, which the constraints derate by 10%. Every arc that passes through a macro is
 therefore an estimate at every corner.
 
-Clocks and modes
-----------------
+Pins
+----
+
+Every signal pin is 24 nm wide and reaches 84 nm into the block from its edge. The pins of the east and west edges are
+on M4 and those of the north and south edges on M5. The table counts the 129 signal pins of run final 3
+(``results/6_final.def``). ``flow/pins.tcl`` holds each group to its segment of the edge, so a later layout keeps the
+edges and groups but may move pins within a segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span (um)
+   * - north
+     - M5
+     - 4
+     - ``core_clk``, ``core_rst_n``, ``transport_clk``, ``transport_rst_n``
+     - x 63.52 to 64.38
+   * - west
+     - M4
+     - 37
+     - ``s_axis_tdata[31:0]``, ``s_axis_tuser[1:0]``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - y 172.76 to 176.22
+   * - east
+     - M4
+     - 71
+     - ``m_axis_tdata[63:0]``, ``m_axis_tuser[3:0]``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - y 116.89 to 123.61
+   * - south
+     - M5
+     - 17
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 53.53 to 67.26
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the block's registers (see Clock arrival). The outside delay is the
+share of the period that the top may use, and the block was signed off with it. Every minimum delay is 0, so an input
+must not change before the mean clock arrival and the top must not need an output held past it.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Outside delay
+     - Share of the period
+   * - ``s_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``
+     - in
+     - ``transport_clk``
+     - 1,800 ps
+     - 45%
+   * - ``s_axis_tready``
+     - out
+     - ``transport_clk``
+     - 1,600 ps
+     - 40%
+   * - ``m_axis_tready``
+     - in
+     - ``core_clk``
+     - 445 ps
+     - 40%
+   * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``
+     - out
+     - ``core_clk``
+     - 555 ps
+     - 50%
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - in, out
+     - ``core_clk``
+     - 555 ps
+     - 50%
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - in, out
+     - ``transport_clk``
+     - 2,000 ps
+     - 50%
+   * - ``core_rst_n``, ``transport_rst_n``
+     - in
+     - none
+     - asynchronous, 555 ps inside the block to the synchronizers
+     -
+   * - ``scan_en``
+     - in
+     - none
+     - held at 0
+     -
+
+The shift mode has budgets of its own, which are given under Scan. The block was signed off with each input driven by a
+BUFx4 and each output loaded with 10 fF. The models take the top's own input transitions and output loads from their
+tables.
+
+Clocks
+~~~~~~
 
 The two clocks are asynchronous to each other, and the block synchronizes everything that crosses between them. The
 top must not time paths between them.
@@ -80,140 +197,319 @@ top must not time paths between them.
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Functional period
      - Setup, hold uncertainty
-     - Insertion delay, SS
-     - Insertion delay, FF
+     - Shift period, uncertainty
+     - Sinks in run final 3
    * - ``core_clk``
      - 1.111 ns
      - 30 ps, 8 ps
-     - 209 to 268 ps
-     - 126 to 160 ps
+     - 5.0 ns, 120 ps and 8 ps
+     - 8,283 registers, 8 SRAM clock pins
    * - ``transport_clk``
      - 4.0 ns
      - 120 ps, 8 ps
-     - 110 to 126 ps
-     - 70 to 84 ps
+     - 5.0 ns, 120 ps and 8 ps
+     - 591 registers
 
-The insertion delays are the earliest and latest register clock arrivals, rising or falling, that the models of the
-layout of commit 01a94ea give at a clock slew of 0.
-The top's tree must balance its own registers that exchange data with the block against them.
+Clock arrival
+~~~~~~~~~~~~~
+
+The top's tree must balance its own registers that exchange data with the block against the mean clock arrival below,
+which is also the reference of the port delays. Each arrival is midway between the early and the late arrival of the
+rising edge with the block's 5% derate, as the constraints take it, and counts from the clock pin driven by a BUFx4.
+The SRAM clock pins hang on a branch of their own (``flow/macro_clock.tcl``) and are left out of the mean. Their
+arrivals rest on the macros' typical views and are estimates.
+
+.. list-table:: Clock arrival in ps, run final 3
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register mean
+     - Register range
+     - SRAM clock pins, mean (estimate)
+     - SRAM clock pins, range (estimate)
+   * - ``core_clk``
+     - SS
+     - 243.1
+     - 234.5 to 250.5
+     - 245.4
+     - 232.1 to 253.9
+   * - ``core_clk``
+     - TT
+     - 179.6
+     - 172.5 to 185.7
+     - 185.4
+     - 174.8 to 196.2
+   * - ``core_clk``
+     - FF
+     - 144.6
+     - 137.4 to 150.8
+     - 151.7
+     - 137.9 to 163.6
+   * - ``transport_clk``
+     - SS
+     - 136.8
+     - 135.4 to 138.1
+     -
+     -
+   * - ``transport_clk``
+     - TT
+     - 103.8
+     - 102.1 to 105.1
+     -
+     -
+   * - ``transport_clk``
+     - FF
+     - 85.7
+     - 84.0 to 87.0
+     -
+     -
+
+The ``core_clk`` arrivals come from the per-sink files of the skew check (``make clock_skew``, ``targets/skew``). The
+``transport_clk`` arrivals were taken with the same script, ``scripts/clock_latency.tcl``, on the routed DEF and the
+SPEF that the skew check extracted, one corner a session. The late arrivals alone, which the skew check judges, read
+264.8 ps on average for ``core_clk`` at SS and 148.7 ps for ``transport_clk``.
+
+Resets
+------
+
+``core_rst_n`` and ``transport_rst_n`` are active low. Each is asserted asynchronously and released through the
+two-flop ``reset_sync`` of its own domain, and reaches nothing else. The resets carry no hold requirement. The other
+domain learns of a reset through
+a request and acknowledge handshake over two-flop ``sync_cell`` synchronizers, so a reset pulse of any width takes
+effect in both domains.
+
+At power-up both resets must be asserted together while both clocks run, because every flip-flop behind the
+synchronizers resets synchronously and the unit clock gates are held open only while the core reset is asserted. The
+four-state reset check starts from unknown values with both resets low from time zero and releases them after eight
+rising edges of ``transport_clk`` (about 32 ns), which is the power-up reset that has been verified. The two resets
+may be released in either order.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Constraints
-     - Clocks
-     - Case analysis
-   * - functional
-     - ``audio_decoder_func.sdc``
-     - 1.111 ns and 4.0 ns
-     - ``scan_en`` = 0
-   * - scan shift
-     - ``audio_decoder_shift.sdc``
-     - both 5.0 ns
-     - ``scan_en`` = 1
+   * - Event
+     - Ports
+   * - ``core_rst_n`` asserted
+     - ``m_axis_tvalid`` low while the core is in reset. ``s_axis_tready`` low at the latest from the third rising
+       edge of ``transport_clk`` after the second rising edge of ``core_clk`` that follows the assertion
+   * - ``transport_rst_n`` asserted
+     - ``s_axis_tready`` low at once
+   * - both resets released
+     - ``s_axis_tready`` stays low until both domains have seen the release, and a beat offered in the first cycle
+       after it rises is taken
 
-The timing models describe the functional mode only. Shift timing at the top is checked with the netlist, the SPEF and
-``audio_decoder_shift.sdc``.
+Beats that the block takes after ``core_rst_n`` is asserted and before ``s_axis_tready`` falls are lost with the rest
+of their packet. The source must therefore start with a new packet after a reset and must not offer its first beat
+before ``s_axis_tready`` has been low in a cycle after the reset was asserted. What each reset clears is given in
+the interface specification ("Interface", section Resets).
 
-Ports
------
+Idle power
+~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the block's registers. The outside delay is the share that the top
-may use, and the block was signed off with it.
+The block gates the clocks of its own units. With no frame pending, only the FIFO's read side, the frame store and
+``decoder_control`` stay clocked, so the top can keep both clocks running between frames. The idle target
+(standard-cell power when idle at most 15% of that in sustained decode, macros not counted) applies while the top
+holds the following:
 
-.. list-table::
+* both clocks at their functional periods and both resets released,
+* ``scan_en`` low,
+* ``s_axis_tvalid`` low, with the stream data unchanging,
+* ``m_axis_tready`` high until the last status beat has left, because a stalled output keeps the output unit clocked.
+
+``scripts/idle_power.py`` compares a 20 us window after the last output beat of the testbench's ``workload`` test
+with the decode of the same test, at TT with the sign-off's typical parasitics. Run final 3 gave 8.79% (idle
+1.20 mW, busy 13.68 mW).
+
+Scan
+----
+
+Every flip-flop but the four of the reset synchronizers is a scan flip-flop, 8,870 in run final 3. The flow stitches
+them by location after global placement, the core chains in strips of equal count from west to east. No chain mixes
+clocks, and no chain ends on the first stage of a synchronizer. Each ``scan_out`` is the chain's last flip-flop gated
+by ``scan_en``, so it stays low in functional mode. The chains link through the inverting outputs, and each of them
+returns the complement of the data shifted in. The scan shift check of the routed netlist of run final 3 shifted every
+chain through in as many cycles as it has flip-flops.
+
+.. list-table:: Chains of run final 3 (``logs/3_place.log``)
    :header-rows: 1
 
-   * - Ports
-     - Edge, layer
-     - Span (um)
+   * - Chain
      - Clock
-     - Outside delay
-   * - ``core_clk``, ``core_rst_n``, ``transport_clk``, ``transport_rst_n``
-     - north, M5
-     - x 63.5 to 64.4
-     -
-     -
-   * - ``s_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``
-     - west, M4
-     - y 172.7 to 176.2
-     - ``transport_clk``
-     - 1,800 ps
-   * - ``s_axis_tready``
-     - west, M4
-     - y 175.9
-     - ``transport_clk``
-     - 1,600 ps
-   * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``
-     - east, M4
-     - y 116.9 to 123.6
+     - Flip-flops
+     - Input
+     - Output
+   * - 0
      - ``core_clk``
-     - 555 ps
-   * - ``m_axis_tready``
-     - east, M4
-     - y 117.4
+     - 1,183
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
      - ``core_clk``
-     - 445 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south, M5
-     - x 53.5 to 67.3
-     - see below
-     - 50% of the shift period
+     - 1,183
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - ``core_clk``
+     - 1,183
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - ``core_clk``
+     - 1,183
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - ``core_clk``
+     - 1,183
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - ``core_clk``
+     - 1,183
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - ``core_clk``
+     - 1,183
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``transport_clk``
+     - 589
+     - ``scan_in[7]``
+     - ``scan_out[7]``
 
-The block was signed off with each input driven by a BUFx4 and each output loaded with 10 fF. The models take the
-top's own input transitions and output loads from their tables.
+Chain 7 shifts on ``transport_clk``, so the tester's ``scan_in[7]`` and ``scan_out[7]`` belong to that clock. The
+tester runs the two clocks from separate sources, and the shift mode (``constraints/shift.sdc``) holds the following:
 
-Resets and scan
-~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-``core_rst_n`` and ``transport_rst_n`` are active low and may be asserted asynchronously. Each reaches only its reset
-synchronizers, within 555 ps of the pin in functional mode, and is released through them inside the block. They carry
-no hold requirement.
+   * - Item
+     - Value
+   * - ``scan_en``
+     - held at 1
+   * - every input and output
+     - 2,000 ps outside (40%) against the mean arrival of its clock, minimum 0
+   * - ``core_rst_n``, ``transport_rst_n``
+     - 2,000 ps to the synchronizers, no hold
+   * - FIFO pointer, FIFO data and reset handshake crossings
+     - 5,000 ps, one shift period, no hold
 
-``scan_en`` must be held low in functional mode. It feeds every scan flip-flop, every unit clock gate's test enable,
-and the AND gates that hold ``scan_out`` low outside test. The eight chains shift at 5.0 ns. Chains 0 to 6 run on
-``core_clk`` and chain 7 on ``transport_clk``, so the tester's ``scan_in[7]`` and ``scan_out[7]`` belong to the
-transport clock.
+``scan_en`` changes only between shift and capture and is held by case analysis in both modes, so neither SDC times it.
+The layout flow bounds every path from the pin to 2,880 ps (the 5.0 ns period less the 2,000 ps outside and the 120 ps
+uncertainty), so the top may take up to 2,000 ps of a shift cycle to bring it to the pin. The timing models do not cover
+the shift mode, which is timed at the top with the netlist, the SPEF and ``audio_decoder_shift.sdc``.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9 only. Each is seven vertical straps 1.6 um wide on a
-20 um pitch, from y 2.15 to 211.69 um (``VDD`` at x 8.45 um and every 20 um after it, ``VSS`` at x 5.25 um and every
-20 um after it). The top connects to them from above M9 or by abutting M9 straps. Inside, the grid has M1 and M2 rails,
-M5, M6 and M7 straps, and an M8 and M9 mesh, and the macros join it on M5.
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9 only. Signals route on M2 to M7, and M8 and M9
+carry only power. The macros join the grid on M5 from their M4 supply pins.
 
-The static IR drop of 1.88% (VDD, 13.2 mV) was measured with the block fed at points on its M9 straps no denser than one
-every 40 um, and with each macro at 1.5 mW. The drop of the top's grid down to those points adds to it, so the top's
-share of the 2% limit is the remainder.
+.. list-table:: Supply straps of each net (``flow/power_grid.tcl``)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails on the row boundaries
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.0
+   * - M9
+     - vertical
+     - 1.6
+     - 10.0
+
+Each net has 13 M9 straps from y 2.15 to 211.69 um, which form its pin. ``VDD`` straps are centered at x = 9.252 +
+10k um and ``VSS`` straps at x = 6.052 + 10k um, for k from 0 to 12. The top connects to them from above M9.
+
+The sign-off feeds each net at 20 points on its M9 straps that stand for the chip grid's connections, on a 40 um grid
+(``signoff/audio_decoder.toml``, section power). They sit on every fourth strap. The chip grid must reach the block at
+least this densely.
+
+.. list-table:: Feed points, in um
+   :header-rows: 1
+
+   * - Net
+     - x
+     - y
+   * - ``VDD``
+     - 9.252, 49.252, 89.252, 129.252
+     - 27, 67, 107, 147, 187
+   * - ``VSS``
+     - 6.052, 46.052, 86.052, 126.052
+     - 27, 67, 107, 147, 187
+
+The sign-off's ir check takes the power of the ``workload`` test at TT and adds the requirements' 1.5 mW to each
+macro, on top of the about 2.56 mW that each macro's typical Liberty view gives in that test. The eight macros thus draw
+32.5 mW of the block's 46.0 mW, and every drop figure rests on that estimate. The limit is 2% of the supply on each
+net, and the drop of the chip grid down to the feed points adds to the block's own.
+
+.. list-table:: Static IR drop at 0.70 V, run final 3 (sign-off ``report.json``, estimates)
+   :header-rows: 1
+
+   * - Net
+     - Block's drop
+     - Worst node
+     - Left to the chip grid
+   * - ``VDD``
+     - 1.54% (10.8 mV)
+     - supply pin of ``u_fft_bank[0]`` at x 76.2, y 13.0 um
+     - 0.46% (3.2 mV)
+   * - ``VSS``
+     - 1.26% (8.8 mV)
+     - supply pin of ``u_fft_bank[0]`` at x 76.2, y 12.6 um
+     - 0.74% (5.2 mV)
+
+The worst nodes lie at the south end of the center column, below the lowest row of feed points.
 
 Abstract and blockages
 ----------------------
 
 The abstract is the die outline (135.0 x 213.84 um) with every layer in use blocked over the whole block, M1 to M9
 included. No top wire may cross the block. The macros' own M1 to M4 blockages lie inside that area and need nothing
-further. Signal pins are 24 nm wide and reach 84 nm into the block from the edge.
+further.
 
 Model accuracy
 --------------
 
-``make views_check`` compares six port arcs of each model with flat timing of the routed netlist and SPEF in OpenSTA, at
-the same corner and with the block's 5% derate at the top. The arcs are the inputs ``s_axis_tdata[0]``,
+``make views_check`` compares six port arcs of each model with flat timing of the routed netlist and SPEF in OpenSTA,
+at the same corner and with the block's 5% derate at the top. The arcs are the inputs ``s_axis_tdata[0]``,
 ``s_axis_tvalid`` and ``m_axis_tready`` and the outputs ``s_axis_tready``, ``m_axis_tdata[0]`` and ``m_axis_tvalid``.
 A model arc may read 2 ps optimistic at most, and pessimistic by up to 6% of the flat arrival or 5 ps, whichever is
-larger. The pessimistic bound was set after the arcs had been measured, to admit the hold arc at ``s_axis_tready``
-described below, so it shows that the models are safe rather than that they are tight. The largest differences on the
-layout of commit 01a94ea are the following.
+larger. The pessimistic bound was set after the arcs had been measured, to admit the hold arc at ``s_axis_tready``, so
+it shows that the models are safe rather than that they are tight. The models come from the layout tool's timer, whose
+early delays on the path to ``s_axis_tready`` are lower than OpenSTA's, so hold at that port reads pessimistic at the
+top. Flat timing with the netlist and SPEF is exact there.
 
-.. list-table::
+.. list-table:: Largest differences, run final 2
    :header-rows: 1
 
    * - Corner
-     - Largest setup difference
-     - Largest hold difference
+     - Setup
+     - Hold
    * - SS
      - -0.8 ps (``s_axis_tready``, ``m_axis_tvalid``)
      - -17.6 ps (``s_axis_tready``)
@@ -224,9 +520,80 @@ layout of commit 01a94ea are the following.
      - -0.4 ps (``m_axis_tvalid``)
      - -9.3 ps (``s_axis_tready``)
 
-All other sampled arcs agree within 2.4 ps, and none reads optimistic by more than 0.1 ps. The models come from the
-layout tool's timer, whose early delays on the path to ``s_axis_tready`` are lower than OpenSTA's, so hold at that port
-reads pessimistic at the top. Flat timing with the netlist and SPEF is exact there.
+All other sampled arcs of run final 2 agree within 2.4 ps, and none reads optimistic by more than 0.1 ps. The views of
+run final 3 have not been written, so the check has not run on them.
+
+Flow and platform
+-----------------
+
+The layout flow is part of the hand-off, so that a later layout of the block can be rebuilt and measured in the same
+way. Its scripts in ``flow/`` use OpenROAD's commands and variables, and ``tools/README.rst`` lists the tools that run
+each step. ``flow/platform.py`` generates the production platform from the installed ASAP7 kit into
+``build/audio_decoder/platform`` at build time. It only removes cells and adds margin, so the kit's decks apply
+unchanged.
+
+.. list-table:: Platform of run final 3
+   :header-rows: 1
+
+   * - Setting or file
+     - Contents
+   * - ``dont_use``
+     - 180 cells, the kit's stock bars (the x1p and xp sizes, SDF and ICG cells) and the design's own (DFFHQx4, DFFLQ,
+       DHL and DLL), with the hold buffers exempt. No SLVT library is read, which holds SLVT far below its 28% cap
+       (0.00% in run final 3, ``scripts/slvt_share.py``)
+   * - ``clock_buffers``, ``clock_inverters``
+     - BUFx8, BUFx10, BUFx12, BUFx12f and BUFx16f, INVx8, INVx11 and INVx13, all LVT so that the branches derate alike
+   * - ``hold_buffers``
+     - BUFx2 and HB1xp67 to HB4xp67, RVT
+   * - ``filler_cells``
+     - FILLERxp5, FILLER and DECAPx1 to DECAPx10, RVT and LVT
+   * - setup margins
+     - 60 ps after placement, 40 ps after the clock tree and 20 ps after global routing
+   * - ``rc.tcl``
+     - the fitted RC table of ``flow/rc_table.tcl``. The generator refuses a table that lacks a layer or a net class or
+       that changes a via resistance, because extraction takes its via values from the same settings
+   * - ``rc_kit.tcl``
+     - the kit's RC values with the M8 and M9 resistance that the kit's ``setRC.tcl`` lacks, for comparison and for
+       the via values of the skew check's extraction
+   * - macro libraries
+     - the typical macro views, copied under another library name for the typical and fast corners, because the
+       timer takes each library once
+
+The RC table, the clock tree and the stage margins are judged on the routed block by three checks of the project. The
+record "RC correlation of the routed block" describes the fit and its bands, and "Stage margins measured as the flow
+sees them" the margins.
+
+.. list-table:: Checks of the flow on run final 3
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Limit
+     - Run final 3
+   * - ``core_clk`` skew over registers and SRAM clock pins
+     - ``make clock_skew``
+     - 80 ps
+     - 27.9 ps (FF, between two SRAM clock pins, estimate), pass
+   * - median wire delay error of the global-route estimate, 500 worst setup paths
+     - ``make rc_correlation``
+     - 10%
+     - 7.4%, pass
+   * - total net capacitance of the global-route estimate
+     - ``make rc_correlation``
+     - 5%
+     - -0.1%, pass
+   * - loss of worst setup slack from each stage to the routed and extracted design (36.1 ps)
+     - ``make stage_margins``
+     - the stage's setup margin
+     - placement 44.4 ps, clock tree 13.6 ps, global route 10.7 ps, pass
+
+On a later layout ``make clock_skew rc_correlation stage_margins`` repeats the three checks into
+``build/audio_decoder/targets``. The skew check extracts the routed design once with the kit's via resistances, and
+the other two read its SPEF. A table that fails the correlation is fitted again on the new layout together with earlier
+ones, with ``scripts/rc_fit.py DEF --spef SPEF --guides GUIDES --layout DEF SPEF GUIDES`` and one ``--layout`` for
+each further layout. The fit widens each capacitance band to the farthest routed value of the layouts, searches the
+resistances for the smallest worst median, and writes ``flow/rc_table.tcl``, from which the next build regenerates
+the platform.
 
 Not modelled
 ------------

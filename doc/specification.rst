@@ -439,9 +439,10 @@ Power grid
 ----------
 
 Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, sparse M7
-straps, and an M8 and M9 mesh. Macros join the grid from their M4 supply pins through M5. The sign-off feeds each net
+straps, and an M8 and M9 mesh of 1.6 um straps on a 10 um pitch. Macros join the grid from their M4 supply pins
+through M5. The sign-off feeds each net
 at points on its M9 straps that stand for the SoC grid's connections, no denser than one every 40 um in each
-direction. For static IR drop the eight macros are taken at 1.5 mW each, all active.
+direction. For static IR drop each of the eight macros is taken at the power of its Liberty view and 1.5 mW more, all active.
 
 Flow and platform
 -----------------

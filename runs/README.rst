@@ -16,6 +16,7 @@ tree. The records beside this file describe the runs that decided something.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Wire delay error
      - Record
    * - trial 1
      - before befe665
@@ -23,6 +24,7 @@ tree. The records beside this file describe the runs that decided something.
      - +123.2
      - 0
      - +6.9
+     -
      -
      -
      -
@@ -36,6 +38,7 @@ tree. The records beside this file describe the runs that decided something.
      -
      -
      -
+     -
      - trial_placement.rst
    * - trial 4
      - befe665
@@ -46,6 +49,7 @@ tree. The records beside this file describe the runs that decided something.
      -
      -
      - 5,858.5 after synthesis
+     -
      - trial_placement.rst
    * - trial 4, global route
      - befe665
@@ -54,6 +58,7 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      -
      - 0
+     -
      -
      -
      - trial_placement.rst
@@ -66,6 +71,7 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 0
      - 7,152
+     - -
      - first_signoff.rst
    * - routed 2
      - before a679549
@@ -77,6 +83,7 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 7,106
      -
+     -
    * - routed 3
      - before a679549
      - GDS, scratch
@@ -87,6 +94,7 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 7,116
      -
+     -
    * - routed 4
      - a679549
      - GDS
@@ -96,6 +104,7 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 0
      - 7,123
+     - -
      - first_signoff.rst
    * - final
      - 09ff55b
@@ -106,6 +115,7 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 0
      - 7,009.7
+     - 12.4%
      - final_run.rst
    * - routed 5
      - 030a7a6
@@ -116,7 +126,30 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 0
      - 6,956.6
+     - -
      - second_pass.rst
+   * - correlation 1
+     - 030a7a6, table fitted on 09ff55b
+     - final database
+     - +24.7
+     - 0
+     - +10.9
+     - -
+     - -
+     - -
+     - 10.1%
+     - rc_correlation.rst
+   * - correlation 3
+     - 01a94ea, placement seed 2
+     - final database
+     - +36.5
+     - 0
+     - +10.9
+     - -
+     - -
+     - -
+     - 8.6%
+     - rc_correlation.rst
    * - final 2
      - 01a94ea
      - GDS, whole sign-off with ``--record``, targets and views
@@ -126,6 +159,7 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 0
      - 6,976.7
+     - 8.3%
      - second_pass.rst
    * - grid trial
      - f6219d1, M8 and M9 at 10 um pitch
@@ -136,13 +170,97 @@ tree. The records beside this file describe the runs that decided something.
      - 0
      - 0
      - 6,980.9
+     - 14.3%
      - power_grid_trial.rst
+   * - base 3
+     - 397c6d7
+     - final database, targets
+     - +28.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - -
+     - 8.3%, 9.8%
+     - rc_correlation.rst
+   * - mesh 1
+     - 397c6d7, M8 and M9 at 10 um
+     - final database
+     - +40.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - -
+     - 14.3%, 11.1%
+     - rc_correlation.rst
+   * - mesh 2
+     - 397c6d7, 10 um mesh, placement seed 2
+     - final database
+     - +33.2
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - -
+     - 9.2%, 8.7%
+     - rc_correlation.rst
+   * - mesh 3
+     - 397c6d7, 10 um mesh, router on the guides' layers
+     - final database
+     - +30.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - -
+     - 7.3%
+     - rc_correlation.rst
+   * - base 4
+     - 397c6d7, router on the guides' layers
+     - final database
+     - +23.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - -
+     - 9.2%
+     - rc_correlation.rst
+   * - mesh 4
+     - 397c6d7, 10 um mesh, seed 2, router on the guides' layers
+     - final database
+     - +20.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - -
+     - 8.5%
+     - rc_correlation.rst
+   * - final 3
+     - ad158e5
+     - GDS, whole sign-off with ``--record``, targets
+     - +36.6 (sign-off)
+     - 0
+     - +10.9 (sign-off, FF)
+     - 0
+     - 0
+     - 6,990.1
+     - 7.4%
+     - closure.rst
 
 Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
-after the clock tree, and the standard-cell area without the 8,673 um2 of macros.
+after the clock tree, and the standard-cell area without the 8,673 um2 of macros. The wire delay error is the median
+over the 500 worst setup paths of the global-route estimate with the table that the run was built with, measured in the
+layout tool. Up to final 2 the measurement routed the placement again, and from base 3 on it reads the flow's own
+guides (runs base 3, mesh 1 and mesh 2 give both, in that order). Runs correlation 0 and correlation 2 of the
+correlation record are the layouts of routed 5 and final 2. Runs base 3 to mesh 4 went as far as the targets'
+extraction and the correlation and margin checks, without sign-off.
 
 Other records: ``lane_count.rst`` (cell counts and throughput for one to three lanes), ``netlist_reading.rst`` (a
 delay-line construct read differently by the mutant check's netlist), ``first_signoff.rst`` (the IR drop and port
 buffers of the first full sign-off), ``rc_correlation.rst`` (the RC fit, the cause of the correlation miss and the
 bounded table), ``second_pass.rst`` (the reset handshake and the fitted table on the layout) and
-``power_grid_trial.rst`` (a denser M8 and M9 mesh, which lowers the drop but was not adopted).
+``power_grid_trial.rst`` (a denser M8 and M9 mesh, which lowers the drop), ``stage_margins.rst`` (the margins timed as
+the flow sees them) and ``closure.rst`` (the closing layout, its worst paths and the adopted mesh).

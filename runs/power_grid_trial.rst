@@ -47,3 +47,11 @@ differ only above the signal layers, and the 10% target is not met robustly.
 A second trial that also raised the hold repair margin from 10 to 15 ps was stopped during sign-off once the
 correlation result of the first was known. Its flow reported +30.9 ps setup and +9.9 ps hold after routing, against
 +40.7 and +8.3 ps for the first trial.
+
+Adoption
+--------
+
+The correlation figure that kept the mesh out came from the detailed router moving long nets to other layers than the
+global route gave them, not from the mesh (``rc_correlation.rst``). With the router held to the guides' layers the
+same mesh reads 7.3%, and the mesh was adopted in run final 3, which reads 1.54% VDD drop and passes the whole
+sign-off (``closure.rst``).

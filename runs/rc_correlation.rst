@@ -7,7 +7,9 @@ fits to OpenRCX extraction of this block. ``flow/platform.py`` copies the table 
 every stage reads, and writes the kit's values to ``rc_kit.tcl`` beside it for comparison. The platform refuses a
 table that lacks a layer or a net class, or that changes a via resistance, because the flow's own extraction takes the
 via resistance from the same settings. This record gives the cause of the jump in the correlation figure between two
-layouts, the bounded fit that replaced the first one, and the runs with it.
+layouts, the bounded fit that replaced the first one, the runs with it, and the layers of the detailed route, which
+decided the figure once the values were right. The committed table is fitted jointly on three layouts of the final
+RTL and flow.
 
 Method
 ------
@@ -19,8 +21,9 @@ against their detailed route lengths, is below half of the smallest via value of
 
 The 500 worst setup paths are taken from extracted timing, one per endpoint. The wire delay of a path is the sum of
 its driver to load arcs after the startpoint (the mean of the rising and falling late delays). The same arcs are then
-timed with placement estimates, and with the design routed again by the global router on the same placement with the
-flow's layer adjustments. The path error is the estimated wire delay over the extracted one, less one, and the figure
+timed with placement estimates, and with the global-route estimate made from the guides that the flow's global route
+stage wrote. The netlist does not change after that stage, so these are the routes that the flow timed last before
+detailed routing. Until the third attempt below, the measurement routed the placement again instead. The path error is the estimated wire delay over the extracted one, less one, and the figure
 is the median of its absolute value. Total net capacitance is summed over every net. The check passes at 10% and 5% or
 less, with the table inside the bands it states.
 
@@ -268,6 +271,146 @@ On run 1 ``make clock_skew rc_correlation stage_margins`` gave a skew of 28.3 ps
 41.3, 18.0 and -28.2 ps against 60, 40 and 20 ps (pass), and the correlation check rejected the skew check's SPEF for
 its 1.0 ohm a via.
 
+Layers of the detailed route
+----------------------------
+
+The bounded table read 8.3% and 8.6% on the two layouts built with it, but 14.3% on the layout with the denser upper
+mesh (``power_grid_trial.rst``), so a third attempt compared the estimate with the routed design net by net. It used
+the arcs of the 500 worst paths of three layouts of the same RTL: run base 3 (the final 2 layout built again, with
+equal figures), run mesh 1 (the 10 um mesh) and run mesh 2 (the same with a placement seed of 2).
+
+Short nets are estimated high. On base 3, arcs on nets under 2 um are 64% of the arcs and 12% of the wire delay, and
+their estimated driver to load resistance is 11% to 12% above the extracted one. On two-pin nets of that length with
+pins on M1 alone the estimate has 4.15 vias against 3.84 in the routed design, and 25.5 ohm of wire against 20.8 ohm.
+The 188 cell pins of the kit that also have an M2 shape (the XOR, full adder and AO332 inputs among them) are reached
+on M2 by the router and through an M1 via stack in the estimate, which adds up to two vias to each of them. This error
+is smaller than it looks on paths, because it is mostly vias and pins, and making the short arcs exact would bring the
+median only from 8.3% to 6.9%.
+
+Long nets decide the figure. Arcs on nets of 10 um and more carry 70% of the wire delay, and their error is set by
+the resistance from driver to load (correlation 0.71 on base 3 and 0.80 on mesh 1), not by capacitance (0.11). With
+these arcs made exact the median falls to 2.3% on both layouts. The layers differ: on mesh 1 the quarter of long arcs
+that the estimate puts highest has 41% of its global route on M3 where the routed design has 19%, with the rest moved
+to M5 to M7, and the quarter it puts lowest has 21% on M7 where the routed design has 8%. The guides that the flow's
+global route stage wrote give the same layers as a new global route, so the router moves these nets after the flow
+has timed them. Its timing-driven mode promotes the long nets of the worst paths to other layers, which the flow's
+estimate cannot foresee and which no per-layer value can follow.
+
+.. list-table:: Median path wire delay error and total capacitance error of the global-route estimate, committed table
+   :header-rows: 1
+
+   * - Estimate or flow setting
+     - Base 3
+     - Mesh 1
+   * - new global route of the routed placement, as before
+     - 8.3%, +0.0%
+     - 14.3%, -0.3%
+   * - with the detailed router's pin access computed first
+     - 8.3%, +0.0%
+     -
+   * - kit's extraction rules in the estimate instead of the table
+     - 11.2%, +6.2%
+     -
+   * - estimate to gcell centers
+     - 10.2%, +15.1%
+     -
+   * - layer adjustments of 0.3, 0.2 and 0.1
+     - 9.3%, +0.1%
+     -
+   * - global route without timing
+     -
+     - 12.9%, -0.1%
+   * - Steiner trees of minimum length (routing alpha 0)
+     -
+     - 10.9%, -0.2%
+   * - the flow's own guides
+     - 9.8%, +0.1%
+     - 11.1%, -0.3%
+   * - the flow's own guides, detailed route without its timing mode
+     - 9.2%, -0.8% (run base 4)
+     - 7.3%, -1.1% (run mesh 3)
+
+The correlation now reads the guides that the global route stage wrote, which are the routes that the flow timed
+last before detailed routing, since the netlist does not change after that stage. The detailed router keeps to their
+layers (``DETAILED_ROUTE_ARGS`` in ``tools/tools.mk``). This costs setup slack, which the flow gave away to the
+router's own repair: the flow's routed slack fell from 40.7 to 30.5 ps on mesh 1 and from 33.2 to 20.7 ps with seed
+2, and OpenRCX extraction timed in the layout tool reads 41.3 and 31.3 ps against 50.6 and 43.0 ps. The global route
+stage now loses 7 to 11 ps to the routed design, which its 20 ps margin covers (``stage_margins.rst``).
+
+The table was then fitted jointly on runs base 4, mesh 3 and mesh 4, which are built with the router held to the
+guides' layers. ``rc_fit.py --layout`` measures each layout with the kit's values, widens each capacitance band to
+the farthest routed value of the three, fits the capacitances to the net totals of all three, and searches the
+resistances for the smallest worst median of the three. Run final 3 was built afterwards with the fitted table, so
+the fit did not use it.
+
+.. list-table:: Median path wire delay error and total capacitance error, the flow's own guides
+   :header-rows: 1
+
+   * - Table
+     - Base 4
+     - Mesh 3
+     - Mesh 4
+     - Final 3
+   * - kit
+     - 11.3%, +13.6%
+     - 12.0%, +13.2%
+     - 9.9%, +12.5%
+     -
+   * - fitted on run 1 (the earlier table)
+     - 9.2%, -0.8%
+     - 7.3%, -1.1%
+     - 8.5%, -1.4%
+     -
+   * - fitted jointly, committed
+     - 9.4%, +0.3%
+     - 7.2%, -0.1%
+     - 7.5%, -0.4%
+     - 7.4%, -0.1%
+
+.. list-table:: The joint table in kohm/um and fF/um, with the bands that it states
+   :header-rows: 1
+
+   * - Layer
+     - R band
+     - Fitted R
+     - C band
+     - Fitted C
+   * - M2
+     - 0.0297 to 0.0462
+     - 0.0347
+     - 0.120 to 0.185
+     - 0.125
+   * - M3
+     - 0.0313 to 0.0363
+     - 0.0363
+     - 0.154 to 0.174
+     - 0.161
+   * - M4
+     - 0.0180 to 0.0203
+     - 0.0185
+     - 0.128 to 0.189
+     - 0.134
+   * - M5
+     - 0.0190 to 0.0193
+     - 0.0193
+     - 0.165 to 0.172
+     - 0.172
+   * - M6
+     - 0.0119 to 0.0119
+     - 0.0119
+     - 0.097 to 0.176
+     - 0.142
+   * - M7
+     - 0.0125 to 0.0125
+     - 0.0125
+     - 0.147 to 0.194
+     - 0.156
+
+The ``set_wire_rc`` values are 0.0388 kohm/um and 0.156 fF/um for signal nets and 0.0272 kohm/um and 0.138 fF/um for
+clock nets. The joint table is no better than the earlier one on the worst of the three layouts (9.4% against 9.2% on
+base 4) and better on the other two. Base 4, the sparse mesh, is the closest to the limit, where the fit's own model
+of the error gave 8.6%.
+
 Clock skew and stage margins of the earlier layout
 --------------------------------------------------
 
@@ -341,12 +484,9 @@ tree margin.
 Not covered
 -----------
 
-The wire delay target is met on the two layouts built with the committed table (8.3% and 8.6%), but the same table
-reads 10.3% to 12.2% on the three layouts built with other values, so the target is not held with margin. The
-capacitance end of a band comes from one layout and moves between layouts (M2 0.111 to 0.124 fF/um, M6 0.096 to 0.116
-fF/um on the five layouts). The skew, the stage margins and ``make rc_correlation`` still read the SPEF that the skew
-check extracts without via resistance, and ``make rc_correlation`` and the stage margins time the estimates in
-OpenROAD, whose global routing differs from the flow's. On run 2 OpenROAD reads 13.7% and +18.0% with the committed
-table. The platform is regenerated when ``flow/platform.py`` changes but not when the table does. Hold at the fast
-corner reads 6.9 ps on run 2 in the flow's reports, against 10.5 ps on run 0 and 10.9 ps on run 3. Sign-off was not
-run on runs 0 to 3, and the transport clock and the shift mode were not examined here.
+The wire delay target holds on the four layouts built with the router held to the guides' layers (7.2% to 9.4%),
+with base 4 0.6 points from the limit. On layouts routed in the router's timing mode the same measurement read 8.7%
+to 11.1%. The short-net excess (vias at the M2 pin shapes and the pin stubs) is still in the estimate, since no setting
+of the flow's estimate changed it. A capacitance band's end comes from the layouts of the fit and moves between them
+(M6 0.097 to 0.117 fF/um). Sign-off was run on final 3, and in the earlier pass on the layout of mesh 1, but not on
+base 4, mesh 3 and mesh 4. The transport clock and the shift mode were not examined here.

@@ -5,17 +5,17 @@ audio_decoder,bench_busy_end_ns,114823
 audio_decoder,bench_busy_start_ns,2174
 audio_decoder,bench_idle_end_ns,138156
 audio_decoder,bench_idle_start_ns,118157
-audio_decoder,cell_area_um2,6976.68
+audio_decoder,cell_area_um2,6990.15
 audio_decoder,core_area_um2,27425.3
 audio_decoder,die_area_um2,28868.4
 audio_decoder,excepted_endpoints,216
 audio_decoder,exceptions,26
-audio_decoder,hold_slack_ns,0.007875
+audio_decoder,hold_slack_ns,0.010933
 audio_decoder,lane_block_cycles,2112
 audio_decoder,max_delays_ns,8.666
 audio_decoder,period_ns,1.111
-audio_decoder,power_mw,45.7289
-audio_decoder,setup_slack_ns,0.038673
+audio_decoder,power_mw,46.0066
+audio_decoder,setup_slack_ns,0.036627
 audio_decoder,synth_cells,41086
 audio_decoder,timed_endpoints,36956
-audio_decoder,wire_length_um,271413
+audio_decoder,wire_length_um,272912

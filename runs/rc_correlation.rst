@@ -481,6 +481,12 @@ while the errors alone would pass at 8.6% and +0.1%), a table with another V2 re
 core clock leaf net with 300 times its resistance (skew 102.6 ps), stage margins of 0 and a platform without the clock
 tree margin.
 
+On final 3 the cases ran again with the flow's own guides and the layout tool as the timer. The capacitance case read
+-23.2%, the band case was outside its band at 8.4%, and the routed design, via, platform and three stage margin cases
+failed as before (``stage_margins.rst``). The clock leaf case did not fail: the first leaf net in the SPEF, which it
+spoilt, raised the skew only to 72.3 ps. The case now spoils the leaf net with the largest load, and on final 3 it then
+failed the check at 907.4 ps.
+
 Not covered
 -----------
 

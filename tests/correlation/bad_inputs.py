@@ -112,9 +112,10 @@ def platform_via_changed():
 
 
 def slow_leaf():
-    # a clock leaf net with 300 times its resistance arrives far later than its neighbours
+    # the clock leaf net with the largest load, at 300 times its resistance, arrives far later than its neighbours
     names = {}
     leaf = None
+    largest = 0.0
     with open(arguments.spef) as source:
         for line in source:
             words = line.split()
@@ -122,9 +123,9 @@ def slow_leaf():
                 names[words[0]] = words[1]
             elif line.startswith("*D_NET"):
                 name = names.get(words[1], words[1])
-                if re.fullmatch(r"clknet_leaf_\d+_core_clk", name):
+                if re.fullmatch(r"clknet_leaf_\d+_core_clk", name) and float(words[2]) > largest:
                     leaf = words[1]
-                    break
+                    largest = float(words[2])
     if leaf is None:
         return False, "no clock leaf net in the SPEF"
     spef = arguments.work / "slow_leaf.spef"

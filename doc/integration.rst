@@ -504,24 +504,24 @@ it shows that the models are safe rather than that they are tight. The models co
 early delays on the path to ``s_axis_tready`` are lower than OpenSTA's, so hold at that port reads pessimistic at the
 top. Flat timing with the netlist and SPEF is exact there.
 
-.. list-table:: Largest differences, run final 2
+.. list-table:: Largest differences, release 1.0 (the layout of run final 3)
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
    * - SS
-     - -0.8 ps (``s_axis_tready``, ``m_axis_tvalid``)
-     - -17.6 ps (``s_axis_tready``)
+     - -5.1 ps (``m_axis_tready``)
+     - -17.7 ps (``s_axis_tready``)
    * - TT
-     - -0.4 ps (``s_axis_tready``)
-     - -12.2 ps (``s_axis_tready``)
+     - -4.0 ps (``m_axis_tready``)
+     - -12.3 ps (``s_axis_tready``)
    * - FF
-     - -0.4 ps (``m_axis_tvalid``)
+     - -2.9 ps (``m_axis_tready``)
      - -9.3 ps (``s_axis_tready``)
 
-All other sampled arcs of run final 2 agree within 2.4 ps, and none reads optimistic by more than 0.1 ps. The views of
-run final 3 have not been written, so the check has not run on them.
+All other sampled arcs of the release agree within 3.4 ps, and none reads optimistic. The check passed 78 of 78 items
+on the release build, and its five spoilt view sets were rejected.
 
 Flow and platform
 -----------------

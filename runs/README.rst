@@ -249,6 +249,17 @@ tree. The records beside this file describe the runs that decided something.
      - 6,990.1
      - 7.4%
      - closure.rst
+   * - release 1.0
+     - d0ee4ad, fresh clone
+     - GDS, whole sign-off, release bars, targets, views
+     - +36.6 (sign-off)
+     - 0
+     - +10.9 (sign-off, FF)
+     - 0
+     - 0
+     - 6,990.1
+     - 7.4%
+     - release_1_0.rst
 
 Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
 after the clock tree, and the standard-cell area without the 8,673 um2 of macros. The wire delay error is the median
@@ -263,4 +274,5 @@ delay-line construct read differently by the mutant check's netlist), ``first_si
 buffers of the first full sign-off), ``rc_correlation.rst`` (the RC fit, the cause of the correlation miss and the
 bounded table), ``second_pass.rst`` (the reset handshake and the fitted table on the layout) and
 ``power_grid_trial.rst`` (a denser M8 and M9 mesh, which lowers the drop), ``stage_margins.rst`` (the margins timed as
-the flow sees them) and ``closure.rst`` (the closing layout, its worst paths and the adopted mesh).
+the flow sees them) ``closure.rst`` (the closing layout, its worst paths and the adopted mesh) and ``release_1_0.rst`` (the release
+build from a fresh clone).

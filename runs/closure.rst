@@ -96,7 +96,7 @@ The sign-off's reports of final 3 give these paths. Setup is the functional mode
      - +97.4 ps
      - parser field decode from the bit offset
 
-The worst path of the shift mode is the scan input budget into ``u_stream_input.entries[13]`` from ``s_axis_tvalid``
+The worst setup path of the shift mode is the input budget of ``s_axis_tvalid`` into ``u_stream_input.entries[13]``
 at +2.34 ns, since the shift clocks have a 5 ns period. Among the other kinds in the functional mode, the worst port
 budget is ``m_axis_tvalid`` at +243 ps, and the worst crossing bound is the Gray write pointer into
 ``u_stream_input.u_write_sync`` at +914 ps.

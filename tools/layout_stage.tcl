@@ -6,6 +6,7 @@ set end_checks {
     global_route {placement power_grid clocked timed}
     route {placement power_grid clocked timed routed route_violations antennas}
     final {placement power_grid clocked timed routed route_violations}
+    eco {placement power_grid clocked timed routed route_violations}
     views {placement power_grid clocked timed routed route_violations}
 }
 if {![dict exists $end_checks $stage]} {

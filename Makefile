@@ -24,13 +24,15 @@ export FLOW_DIR = flow
 
 all: flow
 
-ci: lint cases-check units reset_domains clock_gates function four_state four_state_inject scan_chains flow check early equivalence scan_shift scan_shift_inject
+ci: lint cases-check units reset_domains clock_gates function dialnorm_function four_state four_state_inject scan_chains flow check early \
+    equivalence scan_shift scan_shift_inject
 
 # under make -j ci the function checks take their own seven cores, with the clock gate check after them, and the
 # rest runs in turn on the layout's eight, with the early sign-off (one timing run a mode) beside the checks after
 # placement. scan_chains and scan_shift share a work folder, so they must never overlap
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 clock_gates: | function
+dialnorm_function: | clock_gates
 early equivalence: | check
 scan_chains: | equivalence
 scan_shift: | scan_chains
@@ -164,8 +166,8 @@ $(BUILD_DIR)/final.png: $(STAMP_DIR)/final_image | $(RESULTS_DIR)/6_final.odb
 	DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# the whole sign-off on the final layout, both modes at every corner
-signoff: signoff_run targets
+# the whole sign-off on the final layout, both modes at every corner, then on the layout of the ECO
+signoff: signoff_run targets dialnorm_signoff_run dialnorm_targets
 
 signoff_run: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 	signoff run signoff/audio_decoder.toml --out $(BUILD_DIR)/signoff
@@ -229,3 +231,5 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include flow/views.mk
+$(eval $(call VIEW_RULES,views_1_0,$(BUILD_DIR),$(RESULTS_DIR),$(STAMP_DIR)/final,$(STAMP_DIR)))
+include eco/dialnorm.mk

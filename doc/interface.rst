@@ -283,11 +283,15 @@ A status packet is a single beat with ``m_axis_tuser`` equal to 8 and ``m_axis_t
    * - 18
      - delta bit allocation was found, for ``UNSUPPORTED``
    * - 23:19
-     - zero
+     - ``dialnorm`` for the same codes, 0 otherwise
    * - 31:24
      - packet sequence number
    * - 63:32
      - zero
+
+``dialnorm`` is the dialogue normalization code of the frame's bit stream information (ATSC A/52, section 5.4.2),
+passed as read, 0 included. For ``acmod`` 0 it is the code of the first channel, and ``dialnorm2`` is not reported.
+Release 1.0 carries zero in bits 23 to 19 of every status packet. Release 1.1 carries the field.
 
 The packet sequence number counts input packets of every kind from 0 after a core reset, modulo 256. A frame that a
 transport reset cut off counts as a packet.

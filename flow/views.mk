@@ -1,40 +1,42 @@
-# hand-off views of the routed block, included after the build folders and stamps are set
+# hand-off views of a routed layout, included after the build folders and stamps are set
 ifndef STAMP_DIR
 $(error flow/views.mk needs BUILD_DIR, RESULTS_DIR, STAMP_DIR and RUN_LAYOUT: include it at the end of the Makefile)
 endif
 
-VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow typical fast
 CONSTRAINTS_DIR = constraints
 VIEW_SETTINGS = flow/views.tcl flow/views.mk $(LAYOUT_SETTINGS) $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
-PHYSICAL_VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .spef _func.sdc _shift.sdc)
-TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+physical_views = $(addprefix $(1)/views/$(DESIGN_NAME),.lef .v .spef _func.sdc _shift.sdc)
+timing_views = $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN_NAME)_$(corner).lib)
 
-.PHONY: views views_check
+# $(1) target, $(2) build folder, $(3) results, $(4) stamp of the routed layout, $(5) stamp folder
+define VIEW_RULES
+.PHONY: $(1) $(1)_check
 
-views: $(PHYSICAL_VIEWS) $(TIMING_VIEWS) $(VIEWS_DIR)/$(DESIGN_NAME).gds
+$(1): $(call physical_views,$(2)) $(call timing_views,$(2)) $(2)/views/$(DESIGN_NAME).gds
 
-$(STAMP_DIR)/views: $(STAMP_DIR)/final $(VIEW_SETTINGS) FORCE
-	$(STAMP)
+$(5)/views: $(4) $(VIEW_SETTINGS) FORCE
+	mkdir -p $(5) && $$(STAMP)
 
 # abstract, netlist, parasitics and the constraints of both modes
-$(PHYSICAL_VIEWS) &: $(STAMP_DIR)/views | $(RESULTS_DIR)/6_final.odb
-	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	VIEW=physical CORNERS=slow VIEWS_DIR=$(VIEWS_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) THREADS=$(PNR_THREADS) \
-	    $(call RUN_LAYOUT,flow/views.tcl) 2>&1 | tee $(LOG_DIR)/8_views.log
+$(call physical_views,$(2)) &: $(5)/views | $(3)/6_final.odb
+	mkdir -p $(2)/views $(2)/logs
+	RESULTS_DIR=$(3) VIEW=physical CORNERS=slow VIEWS_DIR=$(2)/views CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
+	    THREADS=$(PNR_THREADS) $$(call RUN_LAYOUT,flow/views.tcl) 2>&1 | tee $(2)/logs/8_views.log
 
 # one session a corner, since with several corners loaded the fast model takes the slow delays
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).spef
-	VIEW=model CORNERS=$* VIEWS_DIR=$(VIEWS_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) THREADS=$(PNR_THREADS) \
-	    $(call RUN_LAYOUT,flow/views.tcl) 2>&1 | tee $(LOG_DIR)/8_views_$*.log
+$(2)/views/$(DESIGN_NAME)_%.lib: $(2)/views/$(DESIGN_NAME).spef
+	RESULTS_DIR=$(3) VIEW=model CORNERS=$$* VIEWS_DIR=$(2)/views CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
+	    THREADS=$(PNR_THREADS) $$(call RUN_LAYOUT,flow/views.tcl) 2>&1 | tee $(2)/logs/8_views_$$*.log
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(STAMP_DIR)/gds | $(BUILD_DIR)/final.gds
-	mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/final.gds $@
+$(2)/views/$(DESIGN_NAME).gds: $(2)/final.gds
+	mkdir -p $(2)/views
+	cp $(2)/final.gds $$@
 
 # the views against the netlist, the die and flat timing, then the check on spoilt views
-views_check: views
-	python3 scripts/check_views.py $(VIEWS_DIR) --def $(RESULTS_DIR)/6_final.def --gds $(BUILD_DIR)/final.gds \
-	    --platform $(PLATFORM_TCL) --design $(DESIGN_NAME) --work $(BUILD_DIR)/views_check
-	python3 tests/views/bad_views.py $(VIEWS_DIR) --def $(RESULTS_DIR)/6_final.def --gds $(BUILD_DIR)/final.gds \
-	    --platform $(PLATFORM_TCL) --design $(DESIGN_NAME) --work $(BUILD_DIR)/views_check/bad
+$(1)_check: $(1)
+	python3 scripts/check_views.py $(2)/views --def $(3)/6_final.def --gds $(2)/final.gds \
+	    --platform $(PLATFORM_TCL) --design $(DESIGN_NAME) --work $(2)/views_check
+	python3 tests/views/bad_views.py $(2)/views --def $(3)/6_final.def --gds $(2)/final.gds \
+	    --platform $(PLATFORM_TCL) --design $(DESIGN_NAME) --work $(2)/views_check/bad
+endef

@@ -13,7 +13,7 @@ from pathlib import Path
 RATIO_LIMIT_PCT = 15.0
 ANNOTATED_MIN_PCT = 95.0
 CORE_PERIOD_NS = 1.111
-WORKLOAD = ["+test=workload", f"+period_ns={CORE_PERIOD_NS}"]
+PERIOD = f"+period_ns={CORE_PERIOD_NS}"
 SEED = "1"
 BENCH_TOP = "audio_decoder_tb"
 DUT_INSTANCE = "dut"
@@ -67,7 +67,7 @@ def saif_duration_ps(path):
     raise CheckError(f"no duration in {path}")
 
 
-def simulate(netlist, work):
+def simulate(netlist, work, design):
     folder = work / "simulation"
     activity = work / "activity"
     for path in (folder, activity):
@@ -75,7 +75,11 @@ def simulate(netlist, work):
         path.mkdir(parents=True)
     copy = work / "netlist.v"
     shutil.copyfile(netlist, copy)
-    bench = ROOT / json.loads((ROOT / "design.json").read_text())["bench"]["files"][0]
+    description = json.loads(design.read_text())["bench"]
+    bench = ROOT / description["files"][0]
+    workload = [entry.split() for entry in description["plusargs"] if entry.split()[0] == "+test=workload"]
+    if len(workload) != 1:
+        raise CheckError(f"{design} has no single +test=workload run")
     sources = cell_models(folder) + sorted((ROOT / "sim").glob("*.sv")) + [copy, bench]
     files = folder / "files.f"
     files.write_text("\n".join(str(source) for source in sources) + "\n")
@@ -83,7 +87,7 @@ def simulate(netlist, work):
     # whole workload, which checks every output beat and prints the windows of this netlist
     log = folder / "workload.log"
     started = time.monotonic()
-    status = run([SIMULATE, files, BENCH_TOP, SEED, log] + WORKLOAD, folder / "workload.out")
+    status = run([SIMULATE, files, BENCH_TOP, SEED, log] + workload[0] + [PERIOD], folder / "workload.out")
     values, passed = figures(log)
     print(f"workload on the netlist: {time.monotonic() - started:.0f} s")
     if status != 0 or not passed:
@@ -102,7 +106,7 @@ def simulate(netlist, work):
     jobs = {}
     for window, (start, end) in windows.items():
         command = [RECORD, files, BENCH_TOP, SEED, folder / f"{window}.log", f"{BENCH_TOP}.{DUT_INSTANCE}",
-                   start * 1000, end * 1000, activity / f"{window}.saif"] + WORKLOAD
+                   start * 1000, end * 1000, activity / f"{window}.saif"] + workload[0] + [PERIOD]
         output = open(folder / f"{window}.out", "w")
         jobs[window] = (subprocess.Popen([str(part) for part in command], cwd=ROOT, stdout=output,
                                          stderr=subprocess.STDOUT), output)
@@ -312,6 +316,7 @@ def main():
                              "results folder, else estimated from the DEF)")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "power" / "idle_power")
     parser.add_argument("--activity", type=Path, help="use the busy.saif and idle.saif in this folder, no simulation")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json", help="design description of the bench")
     arguments = parser.parse_args()
 
     netlist = arguments.netlist.resolve()
@@ -332,7 +337,7 @@ def main():
                     raise CheckError(f"no {window}.saif in {activity}")
             simulated = f"activity of {activity}"
         else:
-            activity, windows = simulate(netlist, work)
+            activity, windows = simulate(netlist, work, arguments.design)
             busy, idle = windows["busy"], windows["idle"]
             simulated = f"busy {busy[0]} to {busy[1]} ns, idle {idle[0]} to {idle[1]} ns of a passing workload run"
         check_traffic(activity)

@@ -1,9 +1,10 @@
 #!/bin/bash
-# usage: tests/four_state/run.sh [--inject] [--seed N] [--rtl DIR]
+# usage: tests/four_state/run.sh [--inject] [--seed N] [--rtl DIR] [--work DIR]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 inject=0
+work_dir=
 seed=1
 rtl_dir=rtl
 while [ $# -gt 0 ]; do
@@ -11,6 +12,7 @@ while [ $# -gt 0 ]; do
         --inject) inject=1 ;;
         --seed) seed=$2; shift ;;
         --rtl) rtl_dir=$2; shift ;;
+        --work) work_dir=$2; shift ;;
         *) echo "four_state: unknown option $1" >&2; exit 2 ;;
     esac
     shift
@@ -28,9 +30,9 @@ packet=tests/cases/table.in
 [ -f "$clock_gate_model" ] || fail "cell model $clock_gate_model not found"
 [ -f "$packet" ] || fail "$packet not found"
 
-work=build/checks/four_state
+work=${work_dir:-build/checks/four_state}
 if [ $inject = 1 ]; then
-    work=build/checks/four_state_inject
+    work=${work_dir:-build/checks/four_state_inject}
 fi
 rm -rf "$work"
 mkdir -p "$work"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/scan_shift/run.sh [--inject] [--seed N] [--netlist FILE] [--report LOG | --no-report]
+# usage: tests/scan_shift/run.sh [--inject] [--seed N] [--netlist FILE] [--report LOG | --no-report] [--work DIR]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -7,6 +7,7 @@ build_dir=${BUILD_DIR:-build/audio_decoder}
 netlist=$build_dir/results/3_place.v
 report=$build_dir/logs/3_place.log
 inject=0
+work_dir=
 seed=1
 while [ $# -gt 0 ]; do
     case $1 in
@@ -15,6 +16,7 @@ while [ $# -gt 0 ]; do
         --netlist) netlist=$2; shift ;;
         --report) report=$2; shift ;;
         --no-report) report= ;;
+        --work) work_dir=$2; shift ;;
         *) echo "scan_shift: unknown option $1" >&2; exit 2 ;;
     esac
     shift
@@ -31,9 +33,9 @@ cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 [ -d "$cell_models" ] || fail "cell models $cell_models not found"
 [ -z "$report" ] || [ -f "$report" ] || fail "stitch report $report not found"
 
-work=build/checks/scan_shift
+work=${work_dir:-build/checks/scan_shift}
 if [ $inject = 1 ]; then
-    work=build/checks/scan_shift_inject
+    work=${work_dir:-build/checks/scan_shift_inject}
 fi
 rm -rf "$work"
 mkdir -p "$work"

@@ -72,8 +72,8 @@ from = ["core_rst_n", "transport_rst_n"]
 modes = ["shift"]
 reason = "scan_en selects the scan input of every flop, so the synchronized resets reach no register while the chains shift"
 
+# the workload run is named in each configuration
 [power]
-workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 

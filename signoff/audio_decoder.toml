@@ -9,3 +9,6 @@ build = "build/audio_decoder"
 synth = "$build/synth.v"
 def = "$build/results/6_final.def"
 gds = "$build/final.gds"
+
+[power]
+workload = "test=workload"

@@ -11,6 +11,10 @@ synth = "$build/synth.v"
 def = "$build/results/6_final.def"
 gds = "$build/final.gds"
 
+# the bench reads the patched cases from the copy
+[power]
+workload = "test=workload,cases=cases"
+
 # the patch adds five registers and five next-state cones and sweeps the gates that held the old bits at zero
 [frozen]
 start = "$start/results/6_final.def"

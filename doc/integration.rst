@@ -4,16 +4,21 @@ Integration notes
 ``audio_decoder`` is delivered to chip integration as a hard block. It is one flat level of 46,633 standard cells with
 eight SRAM macros inside, two asynchronous clocks (``core_clk`` at 900 MHz and ``transport_clk`` at 250 MHz) and one
 supply pair, in a die of 135.0 x 213.84 um. Its views are written from the routed and extracted database of the layout
-run, so they describe exactly the layout in the GDS. The figures below come from run final 3 (commit ad158e5) unless a
-row names another run. The block needs no budgets from the top other than the port delays and clock arrivals given
-here.
+run, so they describe exactly the layout in the GDS. The figures below come from run final 3 (commit ad158e5), the
+layout of release 1.0, unless a row names another run. The block needs no budgets from the top other than the port
+delays and clock arrivals given here.
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the routed release 1.0 database: bits 23 to 19
+of the status packet carry the frame's ``dialnorm`` (``doc/interface.rst``). Pins, outline, abstract, port budgets and
+clock arrivals are those of release 1.0. The section Release 1.1 below lists what differs in its views.
 
 Views
 -----
 
-The views are a build product and are never committed. ``make views`` writes them into ``build/audio_decoder/views``
-from the final database of the same build folder, and first runs whatever part of the flow is out of date. Each file is
-also a make target of its own, for example ``make build/audio_decoder/views/audio_decoder_fast.lib``.
+The views are a build product and are never committed. ``make views`` writes the views of release 1.1 into
+``build/dialnorm/views`` from the ECO's final database, and ``make views_1_0`` those of release 1.0 into
+``build/audio_decoder/views``. Either first runs whatever part of the flow is out of date. Each file is also a make
+target of its own, for example ``make build/dialnorm/views/audio_decoder_fast.lib``.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +69,8 @@ clock-to-output delays, which hides hold misses at the top. The models describe 
 with the constraints' driving cells removed, since the model counts the clock ports' driver into every arc. The two
 SDC files carry the port delays resolved against this layout's clock arrivals. The constraints folder holds no capture
 mode. With ``scan_en`` low the capture paths are the functional paths, which ``func.sdc`` times at the functional
-periods. ``make views_check`` runs ``scripts/check_views.py`` on the views and then the same check on spoilt copies
-(``tests/views/bad_views.py``).
+periods. ``make views_check`` (release 1.1) and ``make views_1_0_check`` run ``scripts/check_views.py`` on the views
+and then the same check on spoilt copies (``tests/views/bad_views.py``).
 
 .. list-table::
    :header-rows: 1
@@ -326,58 +331,69 @@ with the decode of the same test, at TT with the sign-off's typical parasitics. 
 Scan
 ----
 
-Every flip-flop but the four of the reset synchronizers is a scan flip-flop, 8,870 in run final 3. The flow stitches
-them by location after global placement, the core chains in strips of equal count from west to east. No chain mixes
-clocks, and no chain ends on the first stage of a synchronizer. Each ``scan_out`` is the chain's last flip-flop gated
-by ``scan_en``, so it stays low in functional mode. The chains link through the inverting outputs, and each of them
-returns the complement of the data shifted in. The scan shift check of the routed netlist of run final 3 shifted every
-chain through in as many cycles as it has flip-flops.
+Every flip-flop but the four of the reset synchronizers is a scan flip-flop, 8,870 in release 1.0 and 8,875 in
+release 1.1. The flow stitches them by location after global placement, the core chains in strips of equal count from
+west to east. No chain mixes clocks, and no chain ends on the first stage of a synchronizer. Each ``scan_out`` is the
+chain's last flip-flop gated by ``scan_en``, so it stays low in functional mode. The chains link through the inverting outputs, so a chain of an
+odd number of flip-flops returns the complement of the data shifted in, and one of an even number returns the data.
+The ECO of release 1.1 links each of its five new flip-flops into chain 2 ahead of the nearest flip-flop behind the
+same clock gate, so that chain grows from 1,183 to 1,188 flip-flops and no longer inverts. The scan shift check of the
+routed netlists of both releases shifted every chain through in as many cycles as it has flip-flops.
 
-.. list-table:: Chains of run final 3 (``logs/3_place.log``)
+.. list-table:: Chains of release 1.0 (run final 3, ``logs/3_place.log``) and release 1.1 (``logs/eco.log``)
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flip-flops
+     - Flip-flops, 1.0
+     - Flip-flops, 1.1
      - Input
      - Output
    * - 0
      - ``core_clk``
+     - 1,183
      - 1,183
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - ``core_clk``
      - 1,183
+     - 1,183
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - ``core_clk``
      - 1,183
+     - 1,188
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - ``core_clk``
+     - 1,183
      - 1,183
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - ``core_clk``
      - 1,183
+     - 1,183
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - ``core_clk``
+     - 1,183
      - 1,183
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - ``core_clk``
      - 1,183
+     - 1,183
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - ``transport_clk``
+     - 589
      - 589
      - ``scan_in[7]``
      - ``scan_out[7]``

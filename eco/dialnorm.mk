@@ -17,7 +17,7 @@ ECO_SOURCES = design.json $(sort $(shell find rtl tb model tests sim doc -type f
 
 .PHONY: dialnorm dialnorm_tree dialnorm_synth dialnorm_gds dialnorm_signoff dialnorm_signoff_run dialnorm_targets
 .PHONY: dialnorm_function dialnorm_slvt_share dialnorm_clock_skew dialnorm_rc_correlation dialnorm_stage_margins
-.PHONY: dialnorm_idle_power dialnorm_scan_shift dialnorm_four_state
+.PHONY: dialnorm_idle_power dialnorm_scan_shift dialnorm_four_state dialnorm_clock_gates
 
 dialnorm: $(ECO_RESULTS)/6_final.odb
 
@@ -94,7 +94,7 @@ dialnorm_function: $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench --out build/dialnorm_function
 
 dialnorm_targets: dialnorm_slvt_share dialnorm_clock_skew dialnorm_rc_correlation dialnorm_stage_margins \
-    dialnorm_idle_power dialnorm_scan_shift dialnorm_four_state
+    dialnorm_idle_power dialnorm_scan_shift dialnorm_four_state dialnorm_clock_gates
 
 dialnorm_slvt_share: $(ECO_RESULTS)/6_final.odb
 	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.def
@@ -127,3 +127,7 @@ dialnorm_scan_shift: $(ECO_RESULTS)/6_final.odb
 
 dialnorm_four_state: $(ECO_BUILD)/design.json
 	SIMULATE=$(SIMULATE) tests/four_state/run.sh --rtl $(ECO_TREE)/rtl --work $(CHECKS_DIR)/dialnorm_four_state
+
+# the unit clock gates of the patched sources, which the bench sees only through power
+dialnorm_clock_gates: $(ECO_BUILD)/design.json
+	BUILD_DIR=$(ECO_BUILD)/clock_gates SOURCE_DIR=$(ECO_TREE) tests/clock_gates/run.sh

@@ -19,3 +19,23 @@ audio_decoder,setup_slack_ns,0.036627
 audio_decoder,synth_cells,41086
 audio_decoder,timed_endpoints,36956
 audio_decoder,wire_length_um,272912
+audio_decoder_dialnorm,bench_allocation_lanes,2
+audio_decoder_dialnorm,bench_block_cycles,1056
+audio_decoder_dialnorm,bench_busy_end_ns,114823
+audio_decoder_dialnorm,bench_busy_start_ns,2174
+audio_decoder_dialnorm,bench_idle_end_ns,138156
+audio_decoder_dialnorm,bench_idle_start_ns,118157
+audio_decoder_dialnorm,cell_area_um2,6993.31
+audio_decoder_dialnorm,core_area_um2,27425.3
+audio_decoder_dialnorm,die_area_um2,28868.4
+audio_decoder_dialnorm,excepted_endpoints,216
+audio_decoder_dialnorm,exceptions,26
+audio_decoder_dialnorm,hold_slack_ns,0.01101
+audio_decoder_dialnorm,lane_block_cycles,2112
+audio_decoder_dialnorm,max_delays_ns,8.666
+audio_decoder_dialnorm,period_ns,1.111
+audio_decoder_dialnorm,power_mw,46.0136
+audio_decoder_dialnorm,setup_slack_ns,0.036627
+audio_decoder_dialnorm,synth_cells,41241
+audio_decoder_dialnorm,timed_endpoints,36976
+audio_decoder_dialnorm,wire_length_um,274153

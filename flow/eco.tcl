@@ -135,7 +135,8 @@ foreach item $removed {
     puts "eco: removed $item"
 }
 
-# each new cell starts at the middle of the placed cells that it connects to
+# each new cell starts at the middle of the placed drivers of its inputs and loads of its outputs. the other loads of
+# a net that it shares are left out, since a reused net can reach across the die
 proc neighbour_centre {inst} {
     set xs {}
     set ys {}
@@ -145,6 +146,7 @@ proc neighbour_centre {inst} {
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+            if {[$iterm isOutputSignal] ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
             lassign [$neighbour getLocation] x y
             lappend xs $x
             lappend ys $y

@@ -30,12 +30,12 @@ audio_decoder_dialnorm,core_area_um2,27425.3
 audio_decoder_dialnorm,die_area_um2,28868.4
 audio_decoder_dialnorm,excepted_endpoints,216
 audio_decoder_dialnorm,exceptions,26
-audio_decoder_dialnorm,hold_slack_ns,0.01101
+audio_decoder_dialnorm,hold_slack_ns,0.010962
 audio_decoder_dialnorm,lane_block_cycles,2112
 audio_decoder_dialnorm,max_delays_ns,8.666
 audio_decoder_dialnorm,period_ns,1.111
-audio_decoder_dialnorm,power_mw,46.0136
+audio_decoder_dialnorm,power_mw,46.0135
 audio_decoder_dialnorm,setup_slack_ns,0.036627
 audio_decoder_dialnorm,synth_cells,41241
 audio_decoder_dialnorm,timed_endpoints,36976
-audio_decoder_dialnorm,wire_length_um,274153
+audio_decoder_dialnorm,wire_length_um,273845

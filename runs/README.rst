@@ -260,8 +260,42 @@ tree. The records beside this file describe the runs that decided something.
      - 6,990.1
      - 7.4%
      - release_1_0.rst
+   * - ECO 1
+     - bfc09c5
+     - ECO on release 1.0, GDS, whole sign-off with ``--record``, targets
+     - +36.6 (sign-off)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 0
+     - 0
+     - 6,993.3
+     - 7.6%
+     - eco_dialnorm.rst
+   * - ECO 2
+     - bb1dbc5
+     - ECO on release 1.0, GDS, whole sign-off with ``--record``
+     - +36.6 (sign-off)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 0
+     - 0
+     - 6,993.3
+     -
+     - eco_dialnorm.rst
+   * - release 1.1
+     - 47c7712, fresh clone
+     - both layouts, whole sign-off of both, release bars of 1.1, targets on both, views
+     - +36.6 (sign-off)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 0
+     - 0
+     - 6,993.3
+     - 8.2%
+     - release_1_1.rst
 
-Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
+The ECO runs start from the routed database of release 1.0 and do not place or route anything else, so they have no
+overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
 after the clock tree, and the standard-cell area without the 8,673 um2 of macros. The wire delay error is the median
 over the 500 worst setup paths of the global-route estimate with the table that the run was built with, measured in the
 layout tool. Up to final 2 the measurement routed the placement again, and from base 3 on it reads the flow's own
@@ -274,5 +308,6 @@ delay-line construct read differently by the mutant check's netlist), ``first_si
 buffers of the first full sign-off), ``rc_correlation.rst`` (the RC fit, the cause of the correlation miss and the
 bounded table), ``second_pass.rst`` (the reset handshake and the fitted table on the layout) and
 ``power_grid_trial.rst`` (a denser M8 and M9 mesh, which lowers the drop), ``stage_margins.rst`` (the margins timed as
-the flow sees them) ``closure.rst`` (the closing layout, its worst paths and the adopted mesh) and ``release_1_0.rst`` (the release
-build from a fresh clone).
+the flow sees them), ``closure.rst`` (the closing layout, its worst paths and the adopted mesh), ``release_1_0.rst`` (the
+release build from a fresh clone), ``eco_dialnorm.rst`` (the functional ECO of release 1.1) and ``release_1_1.rst``
+(the build of release 1.1 from a fresh clone).

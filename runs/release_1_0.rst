@@ -96,8 +96,10 @@ Release bars
 ------------
 
 The run with ``--release`` passed the same 29 checks as the ordinary run, with the same verdict line and the same notes,
-so the release bars found nothing that the ordinary run had not. Nothing is open: ``signoff/pending`` is empty, no
-mutant survives the design's bench, and the project lists no faults of its own. Every commit after d0ee4ad changes
+so the release bars found nothing that the ordinary run had not. Nothing is open: ``signoff/pending`` is empty and the
+project lists no faults of its own. One mutant of the draw survived the bench (29 of 30 caught): the parser's clock
+gate with its test enable inverted, which changes nothing at the ports. The clock gate check is the test that shows it
+(``release_1_1.rst``). Every commit after d0ee4ad changes
 documents or the clock leaf bad input of ``tests/correlation/bad_inputs.py``, none of them an input of the layout.
 
 Notes of both runs that bound the result: the macros are black boxes with typical views, so their paths, power and the

@@ -539,6 +539,39 @@ top. Flat timing with the netlist and SPEF is exact there.
 All other sampled arcs of the release agree within 3.4 ps, and none reads optimistic. The check passed 78 of 78 items
 on the release build, and its five spoilt view sets were rejected.
 
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 in the status packet alone (``doc/interface.rst``). Its layout is release 1.0's
+routed database with the cells of the ECO added (``runs/eco_dialnorm.rst``), so the top sees the same block but for
+the following, measured between the views of the release 1.0 run and those of the release 1.1 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.0
+   * - layout
+     - 28 cells added and 5 removed in free sites of the parser's region, 66 nets routed again, no other cell moved
+   * - abstract
+     - none, the file is the same
+   * - netlist
+     - 5 scan flip-flops (``u_frame_parser.dialnorm[4:0]``), 10 ``AO32x1``, 12 ``INVx1`` and 1 ``AND2x2`` added, 5
+       ``NOR2x1`` removed
+   * - parasitics
+     - the rerouted nets
+   * - constraints
+     - the same port delays; the reference pin, the register nearest the mean clock arrival, is another register
+       once the five new sinks are counted
+   * - timing models
+     - the same 242 arcs at each corner; the model writer chose some table breakpoints anew, the arcs that the views
+       check samples moved by 0.3 ps at most, and the area is 3.2 um2 larger
+   * - scan
+     - chain 2 holds 1,188 flip-flops and returns the data shifted in, not its complement
+
+The views check passed 78 of 78 items on the release 1.1 views, and the largest differences of the model arcs from flat
+timing are those of release 1.0 in the table above.
+
 Flow and platform
 -----------------
 

@@ -1,13 +1,3 @@
-# functional mode: scan_en held low by case analysis in the SDC
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-# scan shift: both clocks at 5.0 ns, scan_en held high
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "fakeram7_2048x39"
 

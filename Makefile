@@ -17,6 +17,16 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 export PLATFORM_TCL SDC_FILE RESULTS_DIR FLOW_HOME
+
+# a speed grade's build sets these (flow/grade_1ghz.mk); the defaults build release 1.0. GRADE picks the grade's row of
+# the constraints, PLATFORM_ARGS its production platform
+SIGNOFF_CONFIG ?= signoff/audio_decoder.toml
+DESIGN_JSON ?= design.json
+PLATFORM_ARGS ?=
+LAYOUT_VIEWS ?= views_1_0
+ifdef GRADE
+export GRADE
+endif
 export FLOW_DIR = flow
 
 .PHONY: signoff signoff_run targets slvt_share clock_skew rc_correlation stage_margins idle_power scan_shift_final
@@ -25,15 +35,17 @@ export FLOW_DIR = flow
 all: flow
 
 ci: lint cases-check units reset_domains clock_gates function dialnorm_function four_state four_state_inject scan_chains flow check early \
-    equivalence scan_shift scan_shift_inject
+    equivalence scan_shift scan_shift_inject grade_1ghz_ci
 
 # under make -j ci the function checks take their own seven cores, with the clock gate check after them, and the
 # rest runs in turn on the layout's eight, with the early sign-off (one timing run a mode) beside the checks after
-# placement. scan_chains and scan_shift share a work folder, so they must never overlap
+# placement, and the placement of the 1 GHz grade beside the scan checks. scan_chains and scan_shift share a work
+# folder, so they must never overlap
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 clock_gates: | function
 dialnorm_function: | clock_gates
 early equivalence: | check
+grade_1ghz_ci: | equivalence
 scan_chains: | equivalence
 scan_shift: | scan_chains
 scan_shift_inject: | scan_shift
@@ -65,10 +77,11 @@ export REPORTS_DIR
 platform: $(PLATFORM_TCL)
 
 $(STAMP_DIR)/platform: flow/platform.py flow/rc_table.tcl FORCE
-	$(STAMP)
+	mkdir -p $(STAMP_DIR) && (cat $(sort $(filter-out FORCE,$^)); echo "$(PLATFORM_ARGS)") | sha256sum > $@.new && \
+	    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PLATFORM_TCL): $(STAMP_DIR)/platform
-	python3 flow/platform.py --out $(dir $@)
+	python3 flow/platform.py --out $(dir $@) $(PLATFORM_ARGS)
 
 # synthesis
 synth: $(BUILD_DIR)/synth.v
@@ -170,7 +183,7 @@ $(BUILD_DIR)/final.png: $(STAMP_DIR)/final_image | $(RESULTS_DIR)/6_final.odb
 signoff: signoff_run targets dialnorm_signoff_run dialnorm_targets
 
 signoff_run: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
-	signoff run signoff/audio_decoder.toml --out $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff
 
 # the targets that the sign-off does not measure, on the routed design
 TARGETS_DIR = $(BUILD_DIR)/targets
@@ -178,7 +191,7 @@ TARGETS_DIR = $(BUILD_DIR)/targets
 targets: slvt_share clock_skew rc_correlation stage_margins idle_power scan_shift_final
 
 slvt_share: $(RESULTS_DIR)/6_final.odb
-	python3 scripts/slvt_share.py $(RESULTS_DIR)/6_final.def
+	python3 scripts/slvt_share.py $(RESULTS_DIR)/6_final.def --leakage $(PLATFORM_TCL)
 
 # the skew check extracts the routed design once for the checks after it
 clock_skew: $(RESULTS_DIR)/6_final.odb
@@ -204,7 +217,7 @@ scan_shift_final: $(RESULTS_DIR)/6_final.odb
 
 # typical parasitics come from the sign-off's own extraction
 idle_power: $(RESULTS_DIR)/6_final.odb
-	python3 scripts/idle_power.py $(RESULTS_DIR)/6_final.v --platform $(PLATFORM_TCL) \
+	python3 scripts/idle_power.py $(RESULTS_DIR)/6_final.v --platform $(PLATFORM_TCL) --design $(DESIGN_JSON) \
 	    --spef $(BUILD_DIR)/signoff/parasitics/TT.spef --work $(TARGETS_DIR)/power
 
 # floorplan and scan targets, then the checks of the flow and of the floorplan on spoilt inputs
@@ -215,7 +228,7 @@ check: $(RESULTS_DIR)/3_place.odb
 
 # constraints and taps of the placed design, in every mode
 early: $(RESULTS_DIR)/3_place.odb
-	signoff run signoff/audio_decoder.toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(BUILD_DIR)/early
 
 # the placed netlist against the rtl, scan held off
 equivalence: $(RESULTS_DIR)/3_place.odb
@@ -231,5 +244,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include flow/views.mk
-$(eval $(call VIEW_RULES,views_1_0,$(BUILD_DIR),$(RESULTS_DIR),$(STAMP_DIR)/final,$(STAMP_DIR)))
+$(eval $(call VIEW_RULES,$(LAYOUT_VIEWS),$(BUILD_DIR),$(RESULTS_DIR),$(STAMP_DIR)/final,$(STAMP_DIR)))
 include eco/dialnorm.mk
+include flow/grade_1ghz.mk

@@ -97,7 +97,7 @@ dialnorm_targets: dialnorm_slvt_share dialnorm_clock_skew dialnorm_rc_correlatio
     dialnorm_idle_power dialnorm_scan_shift dialnorm_four_state dialnorm_clock_gates
 
 dialnorm_slvt_share: $(ECO_RESULTS)/6_final.odb
-	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.def
+	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.def --leakage $(PLATFORM_TCL)
 
 dialnorm_clock_skew: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(ECO_TARGETS)

@@ -10,6 +10,10 @@ from pathlib import Path
 PRIMARY_VT = "R"
 OTHER_VTS = ["L"]
 CLOCK_VT = "L"
+SLVT = "SL"
+
+# speed grades: the releases read RVT and LVT alone; the 1 GHz grade admits SLVT where the specification's policy lets it
+GRADES = {"release": [], "1ghz": [SLVT]}
 
 CLOCK_BUFFERS = ["BUFx8", "BUFx10", "BUFx12", "BUFx12f", "BUFx16f"]
 CLOCK_INVERTERS = ["INVx8", "INVx11", "INVx13"]
@@ -21,6 +25,13 @@ STOCK_BARRED = [r".*x1p.*", r".*xp.*", r"SDF.*", r"ICG.*"]
 
 # no scan twin, or not wanted in this design
 DESIGN_BARRED = [r"DFFHQx4", r"DFFLQ.*", r"DHL.*", r"DLL.*"]
+
+# SLVT policy of the 1 GHz grade. Synthesis maps with RVT and LVT as for the releases, so that SLVT comes only from
+# timing repair in the layout, which changes only cells on paths short of the stage's margin. Even there no
+# register, clock gate, clock-tree cell, hold buffer, tie, tap or filler takes SLVT: registers and gates leak in
+# every idle cycle, the tree keeps one threshold voltage, and a hold buffer is there to be slow
+SLVT_BARRED = [r"DFF.*", r"SDF.*", r"ICG.*", r"DHL.*", r"DLL.*", r"TIEHI.*", r"TIELO.*", r"TAPCELL.*", r"FILLER.*",
+               r"DECAP.*", r"HB\d.*"]
 
 MACROS = ["fakeram7_2048x39", "fakeram_256x128", "fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"]
 
@@ -153,13 +164,14 @@ def main():
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--rc-table", default=str(Path(__file__).resolve().parent / "rc_table.tcl"))
+    parser.add_argument("--grade", default="release", choices=sorted(GRADES))
     arguments = parser.parse_args()
 
     kit = Path(arguments.kit)
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
-    vts = [PRIMARY_VT] + OTHER_VTS
+    vts = [PRIMARY_VT] + OTHER_VTS + GRADES[arguments.grade]
     libraries = {}
     for role, corner in CORNERS.items():
         libraries[role] = [liberty_file(kit, group, date, gz, vt, corner)
@@ -180,6 +192,11 @@ def main():
             continue
         if any(re.fullmatch(pattern, base) for pattern in STOCK_BARRED + DESIGN_BARRED):
             barred.append(cell)
+        elif cell.endswith(f"_{SLVT}") and (any(re.fullmatch(pattern, base) for pattern in SLVT_BARRED)
+                                            or base in CLOCK_BUFFERS + CLOCK_INVERTERS):
+            barred.append(cell)
+    slvt_cells = [cell for cell in cells if cell.endswith(f"_{SLVT}")]
+    synthesis_barred = sorted(set(barred + slvt_cells))
 
     clock_cells = [full_name(base, CLOCK_VT) for base in CLOCK_BUFFERS + CLOCK_INVERTERS]
     hold_cells = sorted(hold_names)
@@ -223,9 +240,22 @@ def main():
         f"set tie_high {{{full_name('TIEHIx1', PRIMARY_VT)} H}}",
         f"set tie_low {{{full_name('TIELOx1', PRIMARY_VT)} L}}",
         "",
-        "# no slvt library is read for now, which holds slvt far below its 28% cap;",
-        "# lvt stays free for the paths that need it",
-        f"set dont_use {tcl_list(barred)}",
+    ]
+    if SLVT in vts:
+        lines += [
+            "# slvt is read: timing repair may take the slvt twin of a logic cell on a path short of its margin,",
+            "# while synthesis maps with rvt and lvt alone, which holds slvt to the cones of the worst paths",
+            f"set dont_use {tcl_list(barred)}",
+            f"set synthesis_dont_use {tcl_list(synthesis_barred)}",
+        ]
+    else:
+        lines += [
+            "# no slvt library is read, which holds slvt far below its 28% cap;",
+            "# lvt stays free for the paths that need it",
+            f"set dont_use {tcl_list(barred)}",
+            "set synthesis_dont_use $dont_use",
+        ]
+    lines += [
         "",
         "# one vt for the whole tree so that the branches derate alike",
         f"set clock_buffers {tcl_list(full_name(base, CLOCK_VT) for base in CLOCK_BUFFERS)}",
@@ -248,7 +278,8 @@ def main():
 
     write_rc(kit, out, Path(arguments.rc_table))
 
-    print(f"platform: {len(barred)} dont-use entries, {len(clock_cells)} clock cells, "
+    print(f"platform: grade {arguments.grade}, {len(barred)} dont-use entries ({len(synthesis_barred)} in synthesis), "
+          f"{len(clock_cells)} clock cells, "
           f"{len(hold_cells)} hold buffers, {len(filler_cells)} fillers in {out}")
 
 

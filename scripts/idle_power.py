@@ -12,8 +12,7 @@ from pathlib import Path
 
 RATIO_LIMIT_PCT = 15.0
 ANNOTATED_MIN_PCT = 95.0
-CORE_PERIOD_NS = 1.111
-PERIOD = f"+period_ns={CORE_PERIOD_NS}"
+CORE_CLOCK = "core_clk"
 SEED = "1"
 BENCH_TOP = "audio_decoder_tb"
 DUT_INSTANCE = "dut"
@@ -75,7 +74,14 @@ def simulate(netlist, work, design):
         path.mkdir(parents=True)
     copy = work / "netlist.v"
     shutil.copyfile(netlist, copy)
-    description = json.loads(design.read_text())["bench"]
+    described = json.loads(design.read_text())
+    description = described["bench"]
+    # the bench runs at the core period of the design that it describes, as the sign-off runs it
+    periods = [clock["period_ns"] for clock in described["clocks"] if clock["port"] == CORE_CLOCK]
+    if len(periods) != 1:
+        raise CheckError(f"{design} gives no period of {CORE_CLOCK}")
+    core_period_ns = periods[0]
+    period = f"+period_ns={core_period_ns}"
     bench = ROOT / description["files"][0]
     workload = [entry.split() for entry in description["plusargs"] if entry.split()[0] == "+test=workload"]
     if len(workload) != 1:
@@ -87,7 +93,7 @@ def simulate(netlist, work, design):
     # whole workload, which checks every output beat and prints the windows of this netlist
     log = folder / "workload.log"
     started = time.monotonic()
-    status = run([SIMULATE, files, BENCH_TOP, SEED, log] + workload[0] + [PERIOD], folder / "workload.out")
+    status = run([SIMULATE, files, BENCH_TOP, SEED, log] + workload[0] + [period], folder / "workload.out")
     values, passed = figures(log)
     print(f"workload on the netlist: {time.monotonic() - started:.0f} s")
     if status != 0 or not passed:
@@ -106,7 +112,7 @@ def simulate(netlist, work, design):
     jobs = {}
     for window, (start, end) in windows.items():
         command = [RECORD, files, BENCH_TOP, SEED, folder / f"{window}.log", f"{BENCH_TOP}.{DUT_INSTANCE}",
-                   start * 1000, end * 1000, activity / f"{window}.saif"] + workload[0] + [PERIOD]
+                   start * 1000, end * 1000, activity / f"{window}.saif"] + workload[0] + [period]
         output = open(folder / f"{window}.out", "w")
         jobs[window] = (subprocess.Popen([str(part) for part in command], cwd=ROOT, stdout=output,
                                          stderr=subprocess.STDOUT), output)
@@ -120,7 +126,7 @@ def simulate(netlist, work, design):
     # the simulation stops at the last event before a window's end, at most a clock phase early
     for window, (start, end) in windows.items():
         duration = saif_duration_ps(activity / f"{window}.saif")
-        if abs(duration - (end - start) * 1000) > CORE_PERIOD_NS * 1000:
+        if abs(duration - (end - start) * 1000) > core_period_ns * 1000:
             raise CheckError(f"{window} activity covers {duration} ps, not the window of {(end - start) * 1000} ps")
     return activity, windows
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import gzip
 import re
 import sys
 from collections import Counter
@@ -88,9 +89,42 @@ def read_def(path):
     return masters
 
 
+def read_leakage(platform):
+    """Leakage of each cell of the platform's typical libraries in nW: the mean over the states that its Liberty
+    lists, each state summed over the supply pins."""
+    text = Path(platform).read_text()
+    match = re.search(r"^set typical_libs \{([^}]*)\}", text, re.M)
+    if not match:
+        raise InputError(f"{platform} names no typical libraries")
+    leakage = {}
+    for library in match.group(1).split():
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as handle:
+            liberty = handle.read()
+        unit = re.search(r'leakage_power_unit\s*:\s*"?1pW"?', liberty)
+        if not unit:
+            raise InputError(f"{library}: leakage is not in pW")
+        for cell in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)(?=^\s*cell\s*\(|\Z)", liberty, re.M | re.S):
+            states = {}
+            for group in re.finditer(r"leakage_power\s*\(\s*\)\s*\{([^}]*)\}", cell.group(2)):
+                value = re.search(r"value\s*:\s*([-\d.eE+]+)", group.group(1))
+                when = re.search(r'when\s*:\s*"([^"]*)"', group.group(1))
+                if not value:
+                    raise InputError(f"{library}: a leakage group of {cell.group(1)} has no value")
+                key = when.group(1) if when else ""
+                states[key] = states.get(key, 0.0) + float(value.group(1))
+            if states:
+                leakage[cell.group(1)] = sum(states.values()) / len(states) / 1000.0
+    if not leakage:
+        raise InputError(f"no leakage found in the typical libraries of {platform}")
+    return leakage
+
+
 def main():
     parser = argparse.ArgumentParser(description="share of SLVT standard cells in a netlist or DEF")
     parser.add_argument("design", help="Verilog netlist (.v) or DEF (.def)")
+    parser.add_argument("--leakage", metavar="PLATFORM",
+                        help="also give each threshold voltage's leakage at the typical corner, from this platform.tcl")
     arguments = parser.parse_args()
 
     path = Path(arguments.design)
@@ -123,6 +157,23 @@ def main():
     share = 100.0 * slvt / logic_cells
 
     print(f"flavours: R {flavours['R']}, L {flavours['L']}, SL {slvt}")
+    if arguments.leakage:
+        try:
+            leakage = read_leakage(arguments.leakage)
+        except (InputError, OSError) as error:
+            print(f"SLVT_SHARE FAIL cannot read leakage: {error}")
+            return 1
+        totals = Counter()
+        for master, count in masters.items():
+            flavour = STANDARD_CELL.search(master)
+            if not flavour or PHYSICAL_ONLY.match(master):
+                continue
+            if master not in leakage:
+                print(f"SLVT_SHARE FAIL cannot read leakage: no leakage of {master} in the typical libraries")
+                return 1
+            totals[flavour.group(1)] += leakage[master] * count
+        print(f"leakage at the typical corner, state mean of each cell's Liberty: R {totals['R'] / 1000:.2f} uW, "
+              f"L {totals['L'] / 1000:.2f} uW, SL {totals['SL'] / 1000:.2f} uW")
     print(f"not counted: {physical} tap, fill and decap cells, "
           f"{sum(others.values())} other instances ({', '.join(sorted(others)) or 'none'})")
     verdict = "PASS" if share <= SHARE_LIMIT_PCT else "FAIL"

@@ -2,8 +2,9 @@ source $::env(PLATFORM_TCL)
 set synth_dir $::env(SYNTH_DIR)
 set_thread_count $::env(THREADS)
 
-# slow corner, standard cells first since the first library sets the time unit
-read_liberty -dont_use $dont_use {*}$slow_libs
+# slow corner, standard cells first since the first library sets the time unit; the platform names the cells that
+# synthesis leaves alone, which for a grade that reads slvt are all its slvt twins too
+read_liberty -dont_use $synthesis_dont_use {*}$slow_libs
 read_liberty {*}$macro_libs
 set_tie_cells -high $tie_high -low $tie_low -per_port
 

@@ -19,7 +19,8 @@ KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 export PLATFORM_TCL SDC_FILE RESULTS_DIR FLOW_HOME
 
 # a speed grade's build sets these (flow/grade_1ghz.mk); the defaults build release 1.0. GRADE picks the grade's row of
-# the constraints, PLATFORM_ARGS its production platform
+# the constraints, PLATFORM_ARGS its production platform, and PIN_PLACEMENT_DEF, when set, the floorplan whose pins the
+# grade copies
 SIGNOFF_CONFIG ?= signoff/audio_decoder.toml
 DESIGN_JSON ?= design.json
 PLATFORM_ARGS ?=
@@ -98,7 +99,7 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 $(STAMP_DIR)/floorplan: $(BUILD_DIR)/synth.v $(PLATFORM_TCL) flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
-        flow/pins.tcl flow/power_grid.tcl $(LAYOUT_SETTINGS) $(SDC_FILE) FORCE
+        flow/pins.tcl flow/power_grid.tcl $(LAYOUT_SETTINGS) $(SDC_FILE) $(PIN_PLACEMENT_DEF) FORCE
 	$(STAMP)
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan

@@ -10,9 +10,10 @@ GRADE_BUILD ?= build/grade_1ghz
 GRADE_CONFIG = signoff/audio_decoder_1ghz.toml
 GRADE_PERIOD_NS = 1.0
 GRADE_PLATFORM_ARGS ?= --grade 1ghz
+GRADE_PINS = $(RESULTS_DIR)/2_floorplan.def
 GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile BUILD_DIR=$(GRADE_BUILD) GRADE=1ghz \
     PLATFORM_ARGS="$(GRADE_PLATFORM_ARGS)" RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-    DESIGN_JSON=$(GRADE_BUILD)/design.json LAYOUT_VIEWS=grade_views
+    DESIGN_JSON=$(GRADE_BUILD)/design.json LAYOUT_VIEWS=grade_views PIN_PLACEMENT_DEF=$(GRADE_PINS)
 
 .PHONY: grade_1ghz grade_1ghz_design grade_1ghz_place grade_1ghz_check grade_1ghz_early grade_1ghz_ci grade_1ghz_signoff
 .PHONY: grade_1ghz_signoff_run grade_1ghz_targets grade_1ghz_four_state views_1ghz views_1ghz_check
@@ -21,8 +22,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile BUILD_DIR=$(GRADE_BUILD) G
 grade_1ghz: grade_1ghz_design
 	$(GRADE_MAKE) gds final_image
 
-# release 1.1's description with the grade's period, which the bench and the sign-off read
-grade_1ghz_design: $(GRADE_BUILD)/design.json
+# release 1.1's description with the grade's period, which the bench and the sign-off read, and the floorplan of
+# release 1.0, whose pins releases 1.1 and 2.0 keep
+grade_1ghz_design: $(GRADE_BUILD)/design.json $(RESULTS_DIR)/2_floorplan.odb
 
 $(GRADE_BUILD)/design.json: $(ECO_BUILD)/design.json scripts/grade_design.py
 	python3 scripts/grade_design.py $(ECO_BUILD)/design.json --period $(GRADE_PERIOD_NS) --out $@

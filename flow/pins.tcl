@@ -1,3 +1,47 @@
+# a grade that takes a release's place in the chip floorplan keeps that release's pins exactly: each signal pin's
+# layer and shape are copied from the release's floorplan DEF (PIN_PLACEMENT_DEF), from which its pins never move
+if {[info exists ::env(PIN_PLACEMENT_DEF)]} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set channel [open $::env(PIN_PLACEMENT_DEF)]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || $def_units != [$tech getDbUnitsPerMicron]} {
+        error "pins: $::env(PIN_PLACEMENT_DEF) has no DEF units of [$tech getDbUnitsPerMicron] a micron"
+    }
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "pins: $::env(PIN_PLACEMENT_DEF) has no PINS section"
+    }
+    set copied {}
+    foreach entry [split $section ";"] {
+        if {[string trim $entry] eq "" || [string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        set number {(-?\d+)}
+        set pattern "^\\s*- (\\S+) .*\\+ LAYER (\\S+) \\( $number $number \\) \\( $number $number \\)\\s*\\+ PLACED \\( $number $number \\) N\\s*$"
+        if {![regexp $pattern $entry -> name layer x1 y1 x2 y2 x y]} {
+            error "pins: unparsed pin in $::env(PIN_PLACEMENT_DEF): [string trim $entry]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: $name of $::env(PIN_PLACEMENT_DEF) is no port of this design"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus PLACED
+        lappend copied $name
+    }
+    set missing [lmap bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $copied} continue
+        $bterm getName
+    }]
+    if {[llength $missing]} {
+        error "pins: $::env(PIN_PLACEMENT_DEF) places no pin for [join $missing {, }]"
+    }
+    puts "pins: [llength $copied] pins copied from $::env(PIN_PLACEMENT_DEF)"
+    return
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]

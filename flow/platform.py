@@ -12,8 +12,12 @@ OTHER_VTS = ["L"]
 CLOCK_VT = "L"
 SLVT = "SL"
 
-# speed grades: the releases read RVT and LVT alone; the 1 GHz grade admits SLVT where the specification's policy lets it
-GRADES = {"release": [], "1ghz": [SLVT]}
+# speed grades: the threshold voltages that each reads beside RVT and LVT, and the fanout above which its repair buffers
+# a net. The releases read RVT and LVT alone and cap no fanout. The 1 GHz grade admits SLVT where the specification's
+# policy lets it, and caps fanout at 16: with SLVT drivers its worst paths kept nets of 18 to 62 pins, on which the
+# global route's estimate of the wire to each load was 25% off (median) against the routed design, against 14% to
+# 18% on nets of 17 pins or fewer, and the RC correlation missed (runs/grade_1ghz.rst)
+GRADES = {"release": {"vts": [], "max_fanout": None}, "1ghz": {"vts": [SLVT], "max_fanout": 16}}
 
 CLOCK_BUFFERS = ["BUFx8", "BUFx10", "BUFx12", "BUFx12f", "BUFx16f"]
 CLOCK_INVERTERS = ["INVx8", "INVx11", "INVx13"]
@@ -171,7 +175,8 @@ def main():
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
-    vts = [PRIMARY_VT] + OTHER_VTS + GRADES[arguments.grade]
+    grade = GRADES[arguments.grade]
+    vts = [PRIMARY_VT] + OTHER_VTS + grade["vts"]
     libraries = {}
     for role, corner in CORNERS.items():
         libraries[role] = [liberty_file(kit, group, date, gz, vt, corner)
@@ -274,6 +279,12 @@ def main():
         f"set setup_margin_global_route {SETUP_MARGINS['global_route']}",
         "",
     ]
+    if grade["max_fanout"]:
+        lines += [
+            "# repair buffers every net whose fanout is above this, so that no worst path keeps a net of many pins",
+            f"set max_fanout {grade['max_fanout']}",
+            "",
+        ]
     (out / "platform.tcl").write_text("\n".join(lines))
 
     write_rc(kit, out, Path(arguments.rc_table))

@@ -180,8 +180,9 @@ $(BUILD_DIR)/final.png: $(STAMP_DIR)/final_image | $(RESULTS_DIR)/6_final.odb
 	DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# the whole sign-off on the final layout, both modes at every corner, then on the layout of the ECO
-signoff: signoff_run targets dialnorm_signoff_run dialnorm_targets
+# the whole sign-off on the final layout, both modes at every corner, then on the layout of the ECO and on the layout
+# of the 1 GHz grade, each with the target checks that the sign-off does not make
+signoff: signoff_run targets dialnorm_signoff_run dialnorm_targets grade_1ghz_signoff
 
 signoff_run: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff

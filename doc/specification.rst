@@ -454,6 +454,96 @@ routed database exists), and a setup margin for each of placement, clock tree sy
 removes cells and adds margin, so the kit's decks apply unchanged. The tools that run each step are listed in
 ``tools/README.rst``.
 
+Speed grades
+------------
+
+Release 2.0 is a 1 GHz grade of release 1.1, for an SoC whose media fabric runs at 1 GHz. It has the function and the
+RTL of release 1.1 unchanged and takes the same place in the chip floorplan: the same outline, pins and pin order, and
+the same LEF abstract. Releases 1.0 and 1.1 stay as they are. The grade is closed by the flow alone, with its own
+production platform, and the two grades share every script and the fitted RC table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.0 and 1.1
+     - 1 GHz grade
+     - Reason
+   * - ``core_clk`` period
+     - 1.111 ns (900 MHz)
+     - 1.000 ns (1 GHz)
+     - the media fabric's clock
+   * - ``core_clk`` setup, hold uncertainty
+     - 30 ps, 8 ps
+     - 30 ps, 8 ps
+     - the same tree and jitter
+   * - ``m_axis_tready`` input delay, ``m_axis_*`` output delay
+     - 445 ps, 555 ps
+     - 445 ps, 555 ps
+     - the audio DMA's own budgets, in absolute time; the block's share shrinks by the 111 ps that the period loses
+   * - ``s_axis_*`` budgets, ``transport_clk``
+     - 1.8 ns and 1.6 ns at 4.0 ns
+     - the same
+     - the transport clock does not change
+   * - ``scan_*`` budgets in functional mode
+     - 555 ps
+     - 500 ps
+     - half the core period outside, as for any port without a budget of its own
+   * - bound on ``core_rst_n`` and ``transport_rst_n``
+     - 555 ps
+     - 500 ps
+     - half the core period, as for any port without a budget of its own
+   * - bound on the FIFO crossings and the reset handshake
+     - 1,111 ps
+     - 1,000 ps
+     - one period of the core clock, the faster of the two, so that no pointer bit lags another or the data word it
+       qualifies by more than one sample
+   * - threshold voltages
+     - RVT and LVT
+     - RVT, LVT, and SLVT in timing repair
+     - see below
+   * - fanout above which repair buffers a net
+     - no cap
+     - 16
+     - see below
+   * - stage setup margins
+     - 60, 40 and 20 ps
+     - 60, 40 and 20 ps
+     - see below
+   * - pins
+     - placed by the floorplan of release 1.0
+     - copied from the floorplan of release 1.0
+     - the chip floorplan and the LEF abstract stay as they are
+
+The period is the one figure that a grade changes in the constraints. ``constraints/func.sdc`` holds the core period of
+each grade in one table and derives the scan budgets and the bounds from it; ``GRADE`` names the row, and without it
+the constraints are those of the releases. The shift mode is the same in both grades.
+
+Threshold-voltage policy of the 1 GHz grade. Synthesized again at 1.000 ns with RVT and LVT alone, the design placed
+with a worst setup slack of +36.9 ps, 23 ps short of the placement margin, and 96% of the cells on its 100 worst paths
+were already LVT: those paths need a faster threshold voltage, not larger cells. All of them are arithmetic between
+registers: the radix-4 butterfly sums and the partial products of the inverse transform, the excitation of the
+allocation lanes, the noise arithmetic of the dequantizer and the exponent decoder's range check. The grade's platform
+therefore reads the SLVT libraries and admits SLVT for logic cells in the layout's timing repair, which changes only
+cells on paths short of the stage's margin. Synthesis still maps with RVT and LVT alone. No register, clock gate,
+clock-tree cell, hold buffer, tie, tap or filler takes SLVT: registers and gates leak in every idle cycle, the tree
+keeps one threshold voltage so that its branches derate alike, and a hold buffer is there to be slow. SLVT leaks about
+ten times as much as LVT and a hundred times as much as RVT, so the idle-power target of 15% is the policy's
+counterweight, and the share of 28% of cells is its cap. Both are measured on the grade's routed layout.
+
+The grade's platform also caps fanout at 16 in the layout's repair. With SLVT drivers, timing repair has no need to
+buffer a net of many loads, and the grade's worst paths kept nets of up to 62 pins. The estimate of the wire from the
+driver to each load of such a net, which the flow repairs against after global routing, follows the global route's
+tree and not the detailed router's, and was 25% off the extracted delay on the median arc, so the pre-route wire delay
+target of 10% failed. Capped at 16, those nets are buffered, and the target holds.
+
+The stage setup margins stay in picoseconds. They cover what a stage cannot see yet: at placement the clock tree's
+skew and the routes' detours, after the tree the detours and coupling, and after global routing the detailed routes.
+None of these shrinks with the period, so the margins are those of the releases. Measured on the grade's layout, the
+losses from each stage to the routed and extracted design are 53.5 ps after placement, 13.9 ps after the tree and 8.6
+ps after global routing, against 44.4, 13.6 and 10.7 ps on release 1.1. Placement loses 9.1 ps more in the grade, for a cause
+not analysed; the 60 ps margin still covers it, with 6.5 ps to spare.
+
 Targets
 -------
 

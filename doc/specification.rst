@@ -459,7 +459,7 @@ Speed grades
 
 Release 2.0 is a 1 GHz grade of release 1.1, for an SoC whose media fabric runs at 1 GHz. It has the function and the
 RTL of release 1.1 unchanged and takes the same place in the chip floorplan: the same outline, pins and pin order, and
-the same LEF abstract. Releases 1.0 and 1.1 stay as they are. The grade is closed by the flow alone, with its own
+a LEF abstract with the same size, pins and routing obstructions. Releases 1.0 and 1.1 stay as they are. The grade is closed by the flow alone, with its own
 production platform, and the two grades share every script and the fitted RC table.
 
 .. list-table::

@@ -19,6 +19,26 @@ audio_decoder,setup_slack_ns,0.036627
 audio_decoder,synth_cells,41086
 audio_decoder,timed_endpoints,36956
 audio_decoder,wire_length_um,272912
+audio_decoder_1ghz,bench_allocation_lanes,2
+audio_decoder_1ghz,bench_block_cycles,1058
+audio_decoder_1ghz,bench_busy_end_ns,103772
+audio_decoder_1ghz,bench_busy_start_ns,2174
+audio_decoder_1ghz,bench_idle_end_ns,126772
+audio_decoder_1ghz,bench_idle_start_ns,106773
+audio_decoder_1ghz,cell_area_um2,7142.55
+audio_decoder_1ghz,core_area_um2,27425.3
+audio_decoder_1ghz,die_area_um2,28868.4
+audio_decoder_1ghz,excepted_endpoints,216
+audio_decoder_1ghz,exceptions,26
+audio_decoder_1ghz,hold_slack_ns,0.012611
+audio_decoder_1ghz,lane_block_cycles,2116
+audio_decoder_1ghz,max_delays_ns,8.5
+audio_decoder_1ghz,period_ns,1
+audio_decoder_1ghz,power_mw,50.5522
+audio_decoder_1ghz,setup_slack_ns,0.036111
+audio_decoder_1ghz,synth_cells,41928
+audio_decoder_1ghz,timed_endpoints,36976
+audio_decoder_1ghz,wire_length_um,280586
 audio_decoder_dialnorm,bench_allocation_lanes,2
 audio_decoder_dialnorm,bench_block_cycles,1056
 audio_decoder_dialnorm,bench_busy_end_ns,114823

@@ -293,6 +293,72 @@ tree. The records beside this file describe the runs that decided something.
      - 6,993.3
      - 8.2%
      - release_1_1.rst
+   * - grade 0
+     - before 9798f51
+     - detailed placement, at 1.000 ns with RVT and LVT
+     - +36.9
+     - 0
+     - +27.8
+     -
+     -
+     -
+     -
+     - grade_1ghz.rst
+   * - grade 1
+     - b1ac008
+     - GDS, sign-off slack and electrical only
+     - +32.1 (+42.4 sign-off)
+     - 0
+     - +7.4 (+7.1 sign-off, FF)
+     - 0
+     - 0
+     -
+     - 12.2%
+     - grade_1ghz.rst
+   * - grade 1, untimed global route
+     - b1ac008, scratch
+     - GDS
+     - +16.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     -
+     - 9.3%
+     - grade_1ghz.rst
+   * - grade 2
+     - a5ef569
+     - GDS
+     - +30.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     -
+     - 11.5%
+     - grade_1ghz.rst
+   * - grade 2, untimed global route
+     - a5ef569, scratch
+     - GDS
+     - +18.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     -
+     - 7.8%
+     - grade_1ghz.rst
+   * - grade 3
+     - 1f15f47
+     - GDS, whole sign-off, targets
+     - +25.0 (+36.1 sign-off)
+     - 0
+     - +12.6 (+12.6 sign-off, FF)
+     - 0
+     - 0
+     - 7,142.6
+     - 7.0%
+     - grade_1ghz.rst
 
 The ECO runs start from the routed database of release 1.0 and do not place or route anything else, so they have no
 overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
@@ -310,4 +376,5 @@ bounded table), ``second_pass.rst`` (the reset handshake and the fitted table on
 ``power_grid_trial.rst`` (a denser M8 and M9 mesh, which lowers the drop), ``stage_margins.rst`` (the margins timed as
 the flow sees them), ``closure.rst`` (the closing layout, its worst paths and the adopted mesh), ``release_1_0.rst`` (the
 release build from a fresh clone), ``eco_dialnorm.rst`` (the functional ECO of release 1.1) and ``release_1_1.rst``
-(the build of release 1.1 from a fresh clone).
+(the build of release 1.1 from a fresh clone) and ``grade_1ghz.rst`` (the attempts that closed the 1 GHz grade of
+release 2.0).

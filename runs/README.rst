@@ -359,6 +359,17 @@ tree. The records beside this file describe the runs that decided something.
      - 7,142.6
      - 7.0%
      - grade_1ghz.rst
+   * - release 2.0
+     - 1033e8a, fresh clone
+     - three layouts, whole sign-off of each, release bars of the grade, targets on each, views
+     - +25.0 (+36.1 sign-off)
+     - 0
+     - +12.6 (+12.6 sign-off, FF)
+     - 0
+     - 0
+     - 7,142.6
+     - 7.0%
+     - release_2_0.rst
 
 The ECO runs start from the routed database of release 1.0 and do not place or route anything else, so they have no
 overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
@@ -376,5 +387,5 @@ bounded table), ``second_pass.rst`` (the reset handshake and the fitted table on
 ``power_grid_trial.rst`` (a denser M8 and M9 mesh, which lowers the drop), ``stage_margins.rst`` (the margins timed as
 the flow sees them), ``closure.rst`` (the closing layout, its worst paths and the adopted mesh), ``release_1_0.rst`` (the
 release build from a fresh clone), ``eco_dialnorm.rst`` (the functional ECO of release 1.1) and ``release_1_1.rst``
-(the build of release 1.1 from a fresh clone) and ``grade_1ghz.rst`` (the attempts that closed the 1 GHz grade of
-release 2.0).
+(the build of release 1.1 from a fresh clone) ``grade_1ghz.rst`` (the attempts that closed the 1 GHz grade of
+release 2.0) and ``release_2_0.rst`` (the build of release 2.0 from a fresh clone).

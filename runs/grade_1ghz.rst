@@ -152,7 +152,9 @@ Attempt 2 (grade 2): the pins of release 1.0
 --------------------------------------------
 
 Grade 1 with the pins copied: the routed PINS section equals release 1.1's byte for byte, and the frozen check passed
-4 of 4. Placement +83.6 ps, clock tree +53.5, global route +48.9, routed (flow) +30.0, extracted +38.4, hold (flow)
+4 of 4. The 100 worst placed paths, from +83.6 to +118.5 ps, use 2.7% RVT, 48.4% LVT and 48.9% SLVT cells and are
+grade 1's classes in another order: the butterfly sums (+83.6 and +84.7 ps), the partial products (+89.7 and +90.9),
+the allocation lanes into the parser's ``sum_bits`` (+90.3) and the exponent decoder's range check (+92.9). Placement +83.6 ps, clock tree +53.5, global route +48.9, routed (flow) +30.0, extracted +38.4, hold (flow)
 +8.3 ps; 3,253 of 47,190 cells SLVT (6.89%), skew 27.2 ps.
 
 The RC correlation still failed, at 11.5% (total capacitance -1.2%), with other paths this time: the ``m_axis_tready``
@@ -302,7 +304,8 @@ skid-buffer enable nets are now buffered trees.
 
 The whole sign-off of grade 3 passed every check but ``record``, which failed only because ``runs/signoff.csv`` had no
 row of the grade yet: ``SIGNOFF FAIL audio_decoder_1ghz (not signed off): 29 passed; failed: record``. Setup +36.1 ps
-(func, SS), hold +12.6 ps (FF), frozen 4 of 4 (ports, pins, pin order and outline of release 1.1), IR drop 1.69% on
+(func, SS), hold +12.6 ps (FF, from ``u_pcm_output.m_axis_tdata[12]`` to ``skid_data[14]``, against the scan hops'
++11.0 ps on release 1.1), frozen 4 of 4 (ports, pins, pin order and outline of release 1.1), IR drop 1.69% on
 VDD (11.8 mV), power 50.55 mW in the workload window at TT (46.01 mW on release 1.1). A second whole run with
 ``--record`` wrote the grade's rows. The project's own checks on the same layout::
 

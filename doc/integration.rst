@@ -12,6 +12,9 @@ Release 1.1 is release 1.0 with one functional change, made as an ECO on the rou
 of the status packet carry the frame's ``dialnorm`` (``doc/interface.rst``). Pins, outline, abstract, port budgets and
 clock arrivals are those of release 1.0. The section Release 1.1 below lists what differs in its views.
 
+Release 2.0 is release 1.1 at a core clock of 1 GHz, laid out again in the same outline and pins. The section Release
+2.0 below lists what differs in its views and constraints.
+
 Views
 -----
 
@@ -571,6 +574,68 @@ the following, measured between the views of the release 1.0 run and those of th
 
 The views check passed 78 of 78 items on the release 1.1 views, and the largest differences of the model arcs from flat
 timing are those of release 1.0 in the table above.
+
+Release 2.0, the 1 GHz grade
+----------------------------
+
+Release 2.0 is release 1.1 at a core period of 1.000 ns. It has release 1.1's function and RTL and takes its place in
+the chip floorplan, but it is a new layout of that RTL, synthesized at the new period and placed and routed again with
+the grade's platform (``runs/grade_1ghz.rst``). ``make views_1ghz`` writes its views into ``build/grade_1ghz/views``
+and ``make views_1ghz_check`` checks them as for the releases. The top sees the following differences from release
+1.1, measured between the views of release 1.1 and those of the grade in the release 2.0 run (``runs/release_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.1
+   * - layout
+     - a new placement and routing of the same RTL in the same outline: 49,045 placed cells against 46,656, of which
+       3,365 are SLVT, and the same M8 and M9 mesh
+   * - abstract
+     - the same size, pins, pin shapes and obstructions on every routing layer; the obstructions add the SLVT implant
+       layers SLVTN and SLVTP over the whole block, as for the RVT and LVT implants, since the block now holds SLVT
+       cells
+   * - netlist
+     - the same ports, new cells and cell names inside
+   * - parasitics
+     - new
+   * - constraints
+     - ``core_clk`` at 1.000 ns; the scan ports' functional budgets and the reset bound at 500 ps and the crossing bounds
+       at 1,000 ps, where release 1.1 has 555 and 1,111 ps; the output stream keeps its 445 and 555 ps. Port delays
+       count from the grade's own mean clock arrival (see below)
+   * - timing models
+     - the same 242 arcs at each corner, with the grade's own delays and clock arrivals at 1.000 ns; the area is
+       15,656.2 um2 against 15,506.9
+   * - scan
+     - chains 0 to 5 hold 1,184 flip-flops, chain 6 1,182 and chain 7 589, and only chain 7 returns the complement of
+       the data shifted in
+
+.. list-table:: Figures of the grade's layout that the top reads, against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - mean ``core_clk`` arrival at the registers, SS, TT, FF
+     - 243.1, 179.6, 144.7 ps
+     - 247.3, 181.7, 145.4 ps
+   * - mean ``transport_clk`` arrival, SS, TT, FF
+     - 136.8, 103.8, 85.7 ps
+     - 110.3, 80.4, 63.9 ps
+   * - power in the workload window at TT, macros included
+     - 46.01 mW
+     - 50.55 mW
+   * - static IR drop, VDD
+     - 1.54%
+     - 1.69%
+
+The views check passes 75 of its 78 items on the grade's views and fails three: the models' hold arcs from
+``s_axis_tvalid`` read 12.8, 9.0 and 6.8 ps less slack than flat timing at SS, TT and FF, over the check's tolerance
+of 9.0, 6.1 and 5.0 ps. The models are pessimistic there, so a top that times with them adds hold delay on that input
+that flat timing would not ask for. The layout tool, which writes the models, and OpenSTA differ on one cell of that
+path, an AO32x1 whose inputs A2 and A3 share a net (28.0 against 44.1 ps at SS). The item is open in
+``signoff/pending``. Every other arc that the check samples lies within its tolerance.
 
 Flow and platform
 -----------------

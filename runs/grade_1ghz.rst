@@ -246,8 +246,8 @@ The 100 worst placed paths, from +89.4 to +135.1 ps, use 1.3% RVT, 46.6% LVT and
      - 4
      - 0 to 14, 62 to 76, 10 to 38
 
-After routing, timed on the extracted layout (``path_classes.py --stage routed``, 1,000 paths so that every class of
-the issue shows), the 100 worst paths run from +35.9 to +80.5 ps and use 7.9% RVT, 37.6% LVT and 54.5% SLVT cells.
+After routing, timed on the extracted layout (``path_classes.py --stage routed``, 1,000 paths so that the address, lane
+and parser classes show too), the 100 worst paths run from +35.9 to +80.5 ps and use 7.9% RVT, 37.6% LVT and 54.5% SLVT cells.
 The worst path of each class:
 
 .. list-table::

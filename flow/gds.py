@@ -56,7 +56,11 @@ for metal in range(1, 10):
         merged_top.shapes(drawn_layer).insert(shape.polygon)
         pins += 1
 
-merged.write(out_file)
+# without time stamps, a rebuilt layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"gds: {out_file} with {merged.cells()} cells and {pins} port shapes drawn")
 if missing or orphans:
     print("gds: cells without layout: " + " ".join(missing))

@@ -544,6 +544,95 @@ losses from each stage to the routed and extracted design are 53.5 ps after plac
 ps after global routing, against 44.4, 13.6 and 10.7 ps on release 1.1. Placement loses 9.1 ps more in the grade, for a cause
 not analysed; the 60 ps margin still covers it, with 6.5 ps to spare.
 
+Spare cells
+-----------
+
+Release 1.2 is release 1.1 laid out again by the flow at 900 MHz, with spare cells in its base layers, so that a later
+logic fix can be made in metal alone. It has the RTL of release 1.1 unchanged and takes the same place in the chip
+floorplan (outline, pins and pin order). The spares stand in clusters of one fixed content, spread over every
+standard-cell region.
+
+The content of a cluster follows the change that a metal-only fix must absorb. The dialnorm change of release 1.1 took
+5 registers and 23 gates in the frame parser (12 inverters, 10 AO32, 1 AND2). The synthesized netlist is carried by
+inverters, AO32 gates and scan flip-flops, followed by OAI22, AO21, AND2, OR2, NAND2, NOR2 and XOR2. Four neighbouring
+clusters together must absorb a change of the dialnorm's size and mix, which sets the first three rows of the table
+below. One each of the next types follows, an XOR2 for parity and count fixes, and a BUFx2 to drive an ECO net that runs
+far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - register, scan-ready like every register of the block
+   * - ``INVx1_ASAP7_75t_R``
+     - 4
+     - inversion, and the inverters around a re-used gate
+   * - ``AO32x1_ASAP7_75t_R``
+     - 3
+     - next-state select, and AND or OR with inputs tied
+   * - ``AO21x1``, ``OAI22x1``, ``AND2x2``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1`` (RVT)
+     - 1 each
+     - the next most frequent functions
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - drive for a long ECO net
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 3
+     - one for every 14 spare inputs
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - a constant one for the fix, output open
+
+A cluster holds 16 spares and 4 ties in 2.17 um2 of cells. The 53% outline leaves about 11,700 um2 of the rows free after the
+release's 7,000 um2 of cells, so area is not what limits the count. The reach bound is. An ECO that puts new logic into
+a spare adds two nets to a path, one from the driving register to the spare and one back to the receiving register.
+With an x1 RVT driver at SS (6.4 to 7.1 ps/fF in the Liberty tables) and the flow's signal wire (0.039 kohm/um,
+0.156 fF/um), a net of L um adds about 1.1 L + 0.003 L2 ps. Two nets of 20 um then add 47 ps. In release 1.1 every
+path that ends in the frame parser keeps at least 96 ps of setup slack at 900 MHz (its state register, the worst), and
+its header and status fields keep more than 180 ps, so a fix of the dialnorm's kind stays positive with 47 ps added.
+Every register must therefore have a spare of each kind within 20 um, measured in x plus y between cell centres.
+
+Clusters are placed on a checkerboard lattice of 16 um pitch, which has a site within 16 um in x plus y of any point.
+The 4 um left of the bound covers the spread of a cluster, whose 20 cells are legalized around their site. A lattice
+site that lies more than 8 um from a row is dropped, and a register that no site reaches gets a site next to it. Spares
+may take at most 3% of the block's cells and 2% of its cell area.
+
+The spares are created after global placement and scan stitching, so they stay off the chains. Every spare input is
+tied to a tie cell of its own cluster and every output is open. Gates and ties are marked do-not-touch, so repair and
+resizing leave them alone. The spare flip-flops are not marked, because the clock tree builder stops on a sink that it
+may not touch. Each cluster's two flip-flops hang on the two unit clock gates with the most registers within 16 um of the
+site, so that a unit at the border of another still has spare flip-flops of its own. With one gated unit around, both
+take its gate, and with none, the gate of the nearest gated register. Every unit gate must have at least six spare
+flip-flops, one more than the dialnorm change needed, so a unit with fewer takes over flip-flops from gates with more,
+at the sites where it has the most registers. The tree builder then balances each spare flip-flop with its gate's
+branch. A spare flip-flop holds a constant and its gate stops in idle, so the idle-power figure holds, and the
+skew target covers the spare sinks.
+
+The spares have the flavour and drive of the synthesized logic, RVT and x1 (x2 for AND2 and the buffer). A fix is
+synthesized from the RTL with the same libraries, and lands on paths with slack. LVT is taken only by timing repair on
+the worst arithmetic paths, which a metal-only fix does not reach, and an LVT cell leaks about 25 times as much as an RVT
+cell at TT (release 1.1's leakage split), for spares that sit idle for the life of the part.
+
+Spares are named ``spare_<cluster>_<kind>_<index>``, with kind one of ``flop``, ``inv``, ``ao32``, ``ao21``, ``oai22``,
+``and2``, ``nand2``, ``nor2``, ``xor2``, ``buf``, ``tielo`` and ``tiehi``. The tie nets are ``spare_<cluster>_low_<index>``.
+
+A metal-only ECO follows these steps on the routed database of release 1.2:
+
+#. Synthesize the changed RTL and take the changed registers' input cones, as for release 1.1.
+#. Map each new gate and register to a free spare of its kind within 20 um of the registers that it connects, and use
+   only spare flip-flops whose cluster hangs on the clock gate of the register's unit (the spare map gives the gate).
+#. Disconnect the used spare inputs from their tie net and connect them, and the spare outputs, to the cone's nets.
+#. Join a used spare flip-flop to a scan chain of its clock domain: connect its ``SE`` to ``scan_en``, take over the
+   ``SI`` net of the nearest chain flip-flop, and drive that flip-flop's ``SI`` from the spare's ``QN``. The chain grows
+   by one and its inversion changes, which the scan shift check reads from the stitch report, so the report is
+   updated with the ECO.
+#. Route the changed nets incrementally and fill. No cell moves or changes master, so the base layers stay as they
+   are. The sign-off's frozen check with placement kept shows it.
+
 Targets
 -------
 

@@ -8,6 +8,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 
 # chains by location, then every endpoint must be timed
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# spare cells, in a build that takes them, after the chains so that they stay off them
+if {[info exists ::env(SPARE_CELLS)]} {
+    source $::env(SPARE_CELLS)
+}
 global_connect
 check_constraints -unconstrained_endpoints
 

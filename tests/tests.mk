@@ -35,3 +35,13 @@ reset_domains:
 # every unit clock gate passes the edges its enable asks for, and the check fails on an inverted test enable
 clock_gates:
 	tests/clock_gates/run.sh
+
+# flops named as spares but stitched into a chain must fail the scan trace
+.PHONY: scan_spares_inject
+scan_spares_inject: place
+	mkdir -p build/checks/scan_spares_inject
+	if python3 tests/scan_shift/make_bench.py --netlist $(RESULTS_DIR)/3_place.v --report $(LOG_DIR)/3_place.log \
+	    --bench build/checks/scan_spares_inject/scan_shift_tb.sv --spares 'u_frame_parser.' \
+	    > build/checks/scan_spares_inject/trace.txt; then \
+	    echo "scan_spares_inject: the trace passed with spares on the chains"; exit 1; fi
+	grep -E '^trace problem: [0-9]+ spare flops are on a chain' build/checks/scan_spares_inject/trace.txt

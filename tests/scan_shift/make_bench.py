@@ -356,12 +356,16 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--inject", metavar="NETLIST", help="write a copy with two scan inputs swapped and trace it")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", metavar="PREFIX", help="flops with this name prefix are spares, kept off the chains")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
         netlist = Netlist(source.read())
-    flop_count = sum(1 for name in netlist.cells if netlist.is_flop(name))
-    print(f"netlist: {len(netlist.cells)} instances, {flop_count} scan flops")
+    spares = set()
+    if arguments.spares:
+        spares = {name for name in netlist.cells if netlist.is_flop(name) and name.startswith(arguments.spares)}
+    flop_count = sum(1 for name in netlist.cells if netlist.is_flop(name)) - len(spares)
+    print(f"netlist: {len(netlist.cells)} instances, {flop_count} scan flops, {len(spares)} spare flops")
 
     problems = []
     traced = {}
@@ -412,6 +416,10 @@ def main():
                 traced[chain] = result
 
     on_chains = sum(len(flops) for flops, _ in traced.values())
+    spares_on_chains = sum(1 for flops, _ in traced.values() for flop in flops if flop in spares)
+    if spares_on_chains:
+        problems.append(f"{spares_on_chains} spare flops are on a chain")
+    on_chains -= spares_on_chains
     for chain in range(CHAINS):
         if chain in traced:
             flops, inversion = traced[chain]

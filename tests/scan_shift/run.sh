@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: tests/scan_shift/run.sh [--inject] [--seed N] [--netlist FILE] [--report LOG | --no-report] [--work DIR]
+#        [--spares PREFIX]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -9,6 +10,7 @@ report=$build_dir/logs/3_place.log
 inject=0
 work_dir=
 seed=1
+spares=
 while [ $# -gt 0 ]; do
     case $1 in
         --inject) inject=1 ;;
@@ -17,6 +19,7 @@ while [ $# -gt 0 ]; do
         --report) report=$2; shift ;;
         --no-report) report= ;;
         --work) work_dir=$2; shift ;;
+        --spares) spares=$2; shift ;;
         *) echo "scan_shift: unknown option $1" >&2; exit 2 ;;
     esac
     shift
@@ -44,6 +47,9 @@ mkdir -p "$work"
 arguments=(--netlist "$netlist" --bench "$work/scan_shift_tb.sv" --seed "$seed")
 if [ -n "$report" ]; then
     arguments+=(--report "$report")
+fi
+if [ -n "$spares" ]; then
+    arguments+=(--spares "$spares")
 fi
 simulated=$netlist
 if [ $inject = 1 ]; then

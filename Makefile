@@ -28,25 +28,31 @@ LAYOUT_VIEWS ?= views_1_0
 ifdef GRADE
 export GRADE
 endif
+# a release with spare cells names the placement step that creates them (flow/spares.mk)
+ifdef SPARE_CELLS
+export SPARE_CELLS
+endif
 export FLOW_DIR = flow
 
-.PHONY: signoff signoff_run targets slvt_share clock_skew rc_correlation stage_margins idle_power scan_shift_final
+.PHONY: signoff signoff_all signoff_run release_checksums targets slvt_share clock_skew rc_correlation stage_margins idle_power scan_shift_final
 .PHONY: all ci flow platform synth floorplan place check early equivalence image lint clean
 
 all: flow
 
 ci: lint cases-check units reset_domains clock_gates function dialnorm_function four_state four_state_inject scan_chains flow check early \
-    equivalence scan_shift scan_shift_inject grade_1ghz_ci
+    equivalence scan_shift scan_shift_inject scan_spares_inject grade_1ghz_ci spares_ci
 
 # under make -j ci the function checks take their own seven cores, with the clock gate check after them, and the
 # rest runs in turn on the layout's eight, with the early sign-off (one timing run a mode) beside the checks after
-# placement, and the placement of the 1 GHz grade beside the scan checks. scan_chains and scan_shift share a work
-# folder, so they must never overlap
+# placement, and the placements of the 1 GHz grade and of release 1.2 in turn beside the scan checks. scan_chains
+# and scan_shift share a work folder, so they must never overlap
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 clock_gates: | function
 dialnorm_function: | clock_gates
 early equivalence: | check
 grade_1ghz_ci: | equivalence
+spares_ci: | grade_1ghz_ci
+scan_spares_inject: | spares_ci
 scan_chains: | equivalence
 scan_shift: | scan_chains
 scan_shift_inject: | scan_shift
@@ -109,7 +115,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 # global placement, scan chains, repair and detailed placement
 place: $(RESULTS_DIR)/3_place.odb
 
-$(STAMP_DIR)/place: $(STAMP_DIR)/floorplan flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(SDC_FILE) FORCE
+$(STAMP_DIR)/place: $(STAMP_DIR)/floorplan flow/place.tcl flow/scan_stitch.tcl $(SPARE_CELLS) $(LAYOUT_SETTINGS) $(SDC_FILE) FORCE
 	$(STAMP)
 
 $(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place | $(RESULTS_DIR)/2_floorplan.odb
@@ -180,12 +186,19 @@ $(BUILD_DIR)/final.png: $(STAMP_DIR)/final_image | $(RESULTS_DIR)/6_final.odb
 	DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# the whole sign-off on the final layout, both modes at every corner, then on the layout of the ECO and on the layout
-# of the 1 GHz grade, each with the target checks that the sign-off does not make
-signoff: signoff_run targets dialnorm_signoff_run dialnorm_targets grade_1ghz_signoff
+# releases 1.0, 1.1 and 2.0 rebuilt to their release checksums, and the newest release of each speed, 1.2 at 900 MHz
+# and 2.0 at 1 GHz, signed off under the release bars with the target checks that the sign-off does not make. The
+# four whole sign-offs one after another would take about four hours, so signoff_all is a target of its own
+signoff: release_checksums spares_release grade_1ghz_release
+
+# every layout in full, both modes at every corner, each with its target checks: release 1.0, the ECO of release
+# 1.1, the 1 GHz grade and release 1.2. Run it without -j, since each layout's targets read its sign-off's parasitics
+signoff_all: signoff_run targets dialnorm_signoff_run dialnorm_targets grade_1ghz_signoff spares_signoff
+
+SIGNOFF_ARGS ?=
 
 signoff_run: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff
 
 # the targets that the sign-off does not measure, on the routed design
 TARGETS_DIR = $(BUILD_DIR)/targets
@@ -215,7 +228,7 @@ stage_margins: clock_skew
 # the routed netlist keeps the chains that placement stitched, with clock and hold buffers added
 scan_shift_final: $(RESULTS_DIR)/6_final.odb
 	SIMULATE=$(SIMULATE) BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh --netlist $(RESULTS_DIR)/6_final.v \
-	    --report $(LOG_DIR)/3_place.log
+	    --report $(LOG_DIR)/3_place.log --work $(TARGETS_DIR)/scan_shift $(if $(SPARE_CELLS),--spares spare_)
 
 # typical parasitics come from the sign-off's own extraction
 idle_power: $(RESULTS_DIR)/6_final.odb
@@ -249,3 +262,8 @@ include flow/views.mk
 $(eval $(call VIEW_RULES,$(LAYOUT_VIEWS),$(BUILD_DIR),$(RESULTS_DIR),$(STAMP_DIR)/final,$(STAMP_DIR)))
 include eco/dialnorm.mk
 include flow/grade_1ghz.mk
+include flow/spares.mk
+
+# the netlists, DEFs and GDS of releases 1.0, 1.1 and 2.0 as released
+release_checksums: $(BUILD_DIR)/final.gds $(ECO_BUILD)/final.gds grade_1ghz
+	sha256sum --strict --check runs/release_checksums.sha256

@@ -16,7 +16,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile BUILD_DIR=$(GRADE_BUILD) G
     DESIGN_JSON=$(GRADE_BUILD)/design.json LAYOUT_VIEWS=grade_views PIN_PLACEMENT_DEF=$(GRADE_PINS)
 
 .PHONY: grade_1ghz grade_1ghz_design grade_1ghz_place grade_1ghz_check grade_1ghz_early grade_1ghz_ci grade_1ghz_signoff
-.PHONY: grade_1ghz_signoff_run grade_1ghz_targets grade_1ghz_four_state views_1ghz views_1ghz_check
+.PHONY: grade_1ghz_signoff_run grade_1ghz_release grade_1ghz_targets grade_1ghz_four_state views_1ghz views_1ghz_check
 
 # the routed layout, its GDS and its picture
 grade_1ghz: grade_1ghz_design
@@ -50,6 +50,10 @@ grade_1ghz_signoff: grade_1ghz_signoff_run grade_1ghz_targets
 
 grade_1ghz_signoff_run: grade_1ghz
 	$(GRADE_MAKE) signoff_run
+
+# under the release bars, then the targets, which read the sign-off's parasitics; the second make runs serially
+grade_1ghz_release: grade_1ghz grade_1ghz_four_state
+	$(GRADE_MAKE) -j1 -k signoff_run targets SIGNOFF_ARGS=--release
 
 # the reset check of four-state simulation reads the rtl, which is release 1.1's
 grade_1ghz_targets: grade_1ghz grade_1ghz_four_state

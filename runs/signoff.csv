@@ -59,3 +59,23 @@ audio_decoder_dialnorm,setup_slack_ns,0.036627
 audio_decoder_dialnorm,synth_cells,41241
 audio_decoder_dialnorm,timed_endpoints,36976
 audio_decoder_dialnorm,wire_length_um,273845
+audio_decoder_spares,bench_allocation_lanes,2
+audio_decoder_spares,bench_block_cycles,1056
+audio_decoder_spares,bench_busy_end_ns,114823
+audio_decoder_spares,bench_busy_start_ns,2174
+audio_decoder_spares,bench_idle_end_ns,138156
+audio_decoder_spares,bench_idle_start_ns,118157
+audio_decoder_spares,cell_area_um2,7081.78
+audio_decoder_spares,core_area_um2,27425.3
+audio_decoder_spares,die_area_um2,28868.4
+audio_decoder_spares,excepted_endpoints,216
+audio_decoder_spares,exceptions,26
+audio_decoder_spares,hold_slack_ns,0.003431
+audio_decoder_spares,lane_block_cycles,2112
+audio_decoder_spares,max_delays_ns,8.666
+audio_decoder_spares,period_ns,1.111
+audio_decoder_spares,power_mw,45.8163
+audio_decoder_spares,setup_slack_ns,0.052056
+audio_decoder_spares,synth_cells,41241
+audio_decoder_spares,timed_endpoints,36976
+audio_decoder_spares,wire_length_um,265543

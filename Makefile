@@ -28,9 +28,11 @@ LAYOUT_VIEWS ?= views_1_0
 ifdef GRADE
 export GRADE
 endif
-# a release with spare cells names the placement step that creates them (flow/spares.mk)
+# a release with spare cells names the placement step that creates them (flow/spares.mk), and the scan checks take
+# its spare flops, which stay off the chains, apart
 ifdef SPARE_CELLS
 export SPARE_CELLS
+SPARE_CHECK_OPTIONS = --spares spare_
 endif
 export FLOW_DIR = flow
 
@@ -228,7 +230,7 @@ stage_margins: clock_skew
 # the routed netlist keeps the chains that placement stitched, with clock and hold buffers added
 scan_shift_final: $(RESULTS_DIR)/6_final.odb
 	SIMULATE=$(SIMULATE) BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh --netlist $(RESULTS_DIR)/6_final.v \
-	    --report $(LOG_DIR)/3_place.log --work $(TARGETS_DIR)/scan_shift $(if $(SPARE_CELLS),--spares spare_)
+	    --report $(LOG_DIR)/3_place.log --work $(TARGETS_DIR)/scan_shift $(SPARE_CHECK_OPTIONS)
 
 # typical parasitics come from the sign-off's own extraction
 idle_power: $(RESULTS_DIR)/6_final.odb
@@ -237,8 +239,8 @@ idle_power: $(RESULTS_DIR)/6_final.odb
 
 # floorplan and scan targets, then the checks of the flow and of the floorplan on spoilt inputs
 check: $(RESULTS_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py $(RESULTS_DIR)/3_place.def --platform $(PLATFORM_TCL)
-	python3 tests/floorplan/bad_macro.py $(BUILD_DIR)
+	python3 scripts/check_floorplan.py $(RESULTS_DIR)/3_place.def --platform $(PLATFORM_TCL) $(SPARE_CHECK_OPTIONS)
+	python3 tests/floorplan/bad_macro.py $(BUILD_DIR) $(SPARE_CHECK_OPTIONS)
 	python3 tests/flow/bad_inputs.py $(BUILD_DIR)
 
 # constraints and taps of the placed design, in every mode

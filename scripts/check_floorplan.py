@@ -174,6 +174,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--limits", default="signoff/audio_decoder.limits.toml")
+    parser.add_argument("--spares", metavar="PREFIX", help="scan flops with this name prefix are spares, off the chains")
     arguments = parser.parse_args()
 
     config = read_config(arguments.config)
@@ -332,7 +333,11 @@ def main():
                      f"clock, ends at {last or 'nothing'}, out through a gate on scan_en" if enabled
                      else f"scan chain {chain}: {len(order)} flops, output not gated by scan_en")
         covered |= set(order)
-    report.check(covered == flops, f"every scan flop on a chain ({len(covered)} of {len(flops)})")
+    spares = {flop for flop in flops if arguments.spares and flop.startswith(arguments.spares)}
+    report.check(covered == flops - spares, f"every scan flop on a chain ({len(covered)} of {len(flops - spares)})")
+    if arguments.spares:
+        report.check(spares and not covered & spares,
+                     f"spare flops off the chains ({len(spares - covered)} of {len(spares)})")
 
     print(f"{report.failures} checks failed" if report.failures else "floorplan and scan targets met")
     sys.exit(1 if report.failures else 0)

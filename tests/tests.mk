@@ -36,10 +36,14 @@ reset_domains:
 clock_gates:
 	tests/clock_gates/run.sh
 
-# flops named as spares but stitched into a chain must fail the scan trace
+# flops named as spares but stitched into a chain must fail the scan trace and the floorplan check
 .PHONY: scan_spares_inject
 scan_spares_inject: place
 	mkdir -p build/checks/scan_spares_inject
+	if python3 scripts/check_floorplan.py $(RESULTS_DIR)/3_place.def --platform $(PLATFORM_TCL) --spares 'u_frame_parser.' \
+	    > build/checks/scan_spares_inject/floorplan.txt; then \
+	    echo "scan_spares_inject: the floorplan check passed with spares on the chains"; exit 1; fi
+	grep -E '^FAIL  spare flops off the chains' build/checks/scan_spares_inject/floorplan.txt
 	if python3 tests/scan_shift/make_bench.py --netlist $(RESULTS_DIR)/3_place.v --report $(LOG_DIR)/3_place.log \
 	    --bench build/checks/scan_spares_inject/scan_shift_tb.sv --spares 'u_frame_parser.' \
 	    > build/checks/scan_spares_inject/trace.txt; then \

@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 build = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/audio_decoder")
+check_options = sys.argv[2:]
 placed = (build / "results" / "3_place.def").read_text()
 platform = build / "platform" / "platform.tcl"
 
@@ -30,8 +31,8 @@ for name, text, expected in cases:
     bad = build / "tests" / f"{name}.def"
     bad.parent.mkdir(parents=True, exist_ok=True)
     bad.write_text(text)
-    result = subprocess.run([sys.executable, "scripts/check_floorplan.py", str(bad), "--platform", str(platform)],
-                            capture_output=True, text=True)
+    result = subprocess.run([sys.executable, "scripts/check_floorplan.py", str(bad), "--platform", str(platform),
+                             *check_options], capture_output=True, text=True)
     if result.returncode == 1 and expected in result.stdout:
         print(f"{name}: rejected as expected ({expected})")
     else:

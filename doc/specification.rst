@@ -587,8 +587,9 @@ far.
      - 1
      - a constant one for the fix, output open
 
-A cluster holds 16 spares and 4 ties in 2.17 um2 of cells. The 53% outline leaves about 11,700 um2 of the rows free after the
-release's 7,000 um2 of cells, so area is not what limits the count. The reach bound is. An ECO that puts new logic into
+A cluster holds 16 spares and 4 ties in 2.17 um2 of cells. The rows of the 53% outline offer about 16,800 um2 to
+standard cells, and the release's 7,100 um2 of cells leave about 9,700 um2 of it free, so area is not what limits the
+count. The reach bound is. An ECO that puts new logic into
 a spare adds two nets to a path, one from the driving register to the spare and one back to the receiving register.
 With an x1 RVT driver at SS (6.4 to 7.1 ps/fF in the Liberty tables) and the flow's signal wire (0.039 kohm/um,
 0.156 fF/um), a net of L um adds about 1.1 L + 0.003 L2 ps. Two nets of 20 um then add 47 ps. In release 1.1 every

@@ -370,6 +370,39 @@ tree. The records beside this file describe the runs that decided something.
      - 7,142.6
      - 7.0%
      - release_2_0.rst
+   * - spares 1, one gate a cluster
+     - before 060eaa5, scratch
+     - GDS
+     - +37.4
+     - 0
+     - +8.3
+     - 1
+     - 0
+     -
+     -
+     - spare_cells.rst
+   * - spares 2, two gates a cluster
+     - before 060eaa5, scratch
+     - GDS
+     - +45.4
+     - 0
+     - +8.7
+     - 2
+     - 0
+     -
+     -
+     - spare_cells.rst
+   * - spares 3, six flops a gate
+     - 060eaa5
+     - GDS, whole sign-off under the release bars, targets, spare check, views
+     - +42.4 (+52.1 sign-off)
+     - 0
+     - +8.2 (+3.4 sign-off, FF)
+     - 2
+     - 0
+     - 7,081.8
+     - 5.2%
+     - spare_cells.rst
 
 The ECO runs start from the routed database of release 1.0 and do not place or route anything else, so they have no
 overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
@@ -387,5 +420,7 @@ bounded table), ``second_pass.rst`` (the reset handshake and the fitted table on
 ``power_grid_trial.rst`` (a denser M8 and M9 mesh, which lowers the drop), ``stage_margins.rst`` (the margins timed as
 the flow sees them), ``closure.rst`` (the closing layout, its worst paths and the adopted mesh), ``release_1_0.rst`` (the
 release build from a fresh clone), ``eco_dialnorm.rst`` (the functional ECO of release 1.1) and ``release_1_1.rst``
-(the build of release 1.1 from a fresh clone) ``grade_1ghz.rst`` (the attempts that closed the 1 GHz grade of
-release 2.0) and ``release_2_0.rst`` (the build of release 2.0 from a fresh clone).
+(the build of release 1.1 from a fresh clone), ``grade_1ghz.rst`` (the attempts that closed the 1 GHz grade of
+release 2.0), ``release_2_0.rst`` (the build of release 2.0 from a fresh clone), ``spare_cells.rst`` (the spare
+clusters of release 1.2 and the rule for their clock gates) and ``release_1_2.rst`` (the build of release 1.2 from a
+fresh clone).

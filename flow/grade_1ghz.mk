@@ -48,11 +48,12 @@ grade_1ghz_ci: grade_1ghz_design
 # the whole sign-off of the grade and every target that it does not measure, on the grade's layout
 grade_1ghz_signoff: grade_1ghz_signoff_run grade_1ghz_targets
 
-grade_1ghz_signoff_run: grade_1ghz
+# the frozen check compares with release 1.1's routed layout
+grade_1ghz_signoff_run: grade_1ghz $(ECO_RESULTS)/6_final.odb
 	$(GRADE_MAKE) signoff_run
 
 # under the release bars, then the targets, which read the sign-off's parasitics; the second make runs serially
-grade_1ghz_release: grade_1ghz grade_1ghz_four_state
+grade_1ghz_release: grade_1ghz grade_1ghz_four_state $(ECO_RESULTS)/6_final.odb
 	$(GRADE_MAKE) -j1 -k signoff_run targets SIGNOFF_ARGS=--release
 
 # the reset check of four-state simulation reads the rtl, which is release 1.1's

@@ -39,11 +39,12 @@ spares_ci: spares_design
 # the whole sign-off of release 1.2 and every target that it does not measure, on its layout
 spares_signoff: spares_signoff_run spares_targets
 
-spares_signoff_run: spares
+# the frozen check compares with release 1.1's routed layout
+spares_signoff_run: spares $(ECO_RESULTS)/6_final.odb
 	$(SPARE_MAKE) signoff_run
 
 # under the release bars, then the targets, which read the sign-off's parasitics; the second make runs serially
-spares_release: spares spares_four_state spares_clock_gates
+spares_release: spares spares_four_state spares_clock_gates $(ECO_RESULTS)/6_final.odb
 	$(SPARE_MAKE) -j1 -k signoff_run targets spare_cells SIGNOFF_ARGS=--release
 
 spares_targets: spares spares_four_state spares_clock_gates

@@ -12,6 +12,9 @@ Release 1.1 is release 1.0 with one functional change, made as an ECO on the rou
 of the status packet carry the frame's ``dialnorm`` (``doc/interface.rst``). Pins, outline, abstract, port budgets and
 clock arrivals are those of release 1.0. The section Release 1.1 below lists what differs in its views.
 
+Release 1.2 is release 1.1 laid out again in the same outline and pins, with spare cells in its base layers for
+later metal-only fixes. The section Release 1.2 below lists what differs in its views and gives the spare map.
+
 Release 2.0 is release 1.1 at a core clock of 1 GHz, laid out again in the same outline and pins. The section Release
 2.0 below lists what differs in its views and constraints.
 
@@ -574,6 +577,67 @@ the following, measured between the views of the release 1.0 run and those of th
 
 The views check passed 78 of 78 items on the release 1.1 views, and the largest differences of the model arcs from flat
 timing are those of release 1.0 in the table above.
+
+Release 1.2, spare cells
+------------------------
+
+Release 1.2 has release 1.1's function and RTL and takes its place in the chip floorplan. It is a new layout of that
+RTL at 900 MHz with 57 clusters of spare cells (``doc/specification.rst``, Spare cells, and ``runs/spare_cells.rst``).
+``make views_1_2`` writes its views into ``build/spares/views`` and ``make views_1_2_check`` checks them as for the
+other releases. The top sees the following differences from release 1.1, measured between the views of the release
+1.1 run and those of the release 1.2 run (``runs/release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.1
+   * - layout
+     - a new placement and routing of the same RTL in the same outline: 47,534 placed cells against 46,656, of which
+       1,140 are spares and their ties, and the same M8 and M9 mesh
+   * - abstract
+     - none, the file is the same
+   * - netlist
+     - the same ports, new cell names inside, and the spare cells, named ``spare_<cluster>_<kind>_<index>``
+   * - parasitics
+     - new
+   * - constraints
+     - the same port delays and bounds at the same period; the reference pins, the registers nearest the mean clock
+       arrivals, are other registers
+   * - timing models
+     - the same ports and kinds of arcs at each corner, with release 1.2's own delays and clock arrivals; the area is
+       15,595.4 um2 against 15,506.9
+   * - scan
+     - chains 0 to 5 hold 1,184 flip-flops, chain 6 1,182 and chain 7 589, and only one chain returns the complement
+       of the data shifted in. The 114 spare flip-flops are on no chain
+
+.. list-table:: Figures of release 1.2 that the top reads, against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - mean ``core_clk`` arrival at the registers, SS, TT, FF
+     - 243.1, 179.6, 144.7 ps
+     - 249.7, 183.6, 147.2 ps
+   * - mean ``transport_clk`` arrival, SS, TT, FF
+     - 136.8, 103.8, 85.7 ps
+     - 136.7, 103.5, 85.3 ps
+   * - power in the workload window at TT, macros included
+     - 46.01 mW
+     - 45.82 mW
+   * - static IR drop, VDD
+     - 1.54%
+     - 1.53%
+
+The ``core_clk`` arrivals are the means of the skew check's per-register files, spare flip-flops excluded (they do
+not change the means to the tenth of a picosecond), and the ``transport_clk`` arrivals were taken with the same
+script on the same extraction, one corner a session, as for release 1.0. The views check passes 78 of 78 items on the views of release 1.2.
+
+The spare map, ``doc/spare_map.rst``, lists each cluster with the centre of its cells and the unit clock gate of each
+spare flip-flop. It is written by ``make spare_map`` (``scripts/spare_cells.py --map``) from the routed DEF. A
+metal-only fix takes only spare flip-flops whose gate is that of the unit that the fixed register belongs to, and
+gates within 20 um of the registers that it connects.
 
 Release 2.0, the 1 GHz grade
 ----------------------------

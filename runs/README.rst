@@ -403,6 +403,18 @@ tree. The records beside this file describe the runs that decided something.
      - 7,081.8
      - 5.2%
      - spare_cells.rst
+   * - release 1.2
+     - 49e87a7, fresh clone
+     - four layouts, releases 1.0, 1.1 and 2.0 to their checksums, release bars and targets of 1.2 and 2.0, spare
+       check, views
+     - +42.4 (+52.1 sign-off)
+     - 0
+     - +8.2 (+3.4 sign-off, FF)
+     - 2
+     - 0
+     - 7,081.8
+     - 5.2%
+     - release_1_2.rst
 
 The ECO runs start from the routed database of release 1.0 and do not place or route anything else, so they have no
 overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners

@@ -44,6 +44,14 @@ PORT = re.compile(r"^\s*-\s+(\S+)([^;]*);", re.M)
 NET = re.compile(r"^\s*-\s+(\S+)([^;]*);", re.M)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
+MAP_COLUMNS = ["Cluster", "X (um)", "Y (um)", "Clock gate of each spare flop"]
+MAP_USED = "Used"
+MAP_ROW = re.compile(r"^   \* - ?(.*)$")
+MAP_CELL = re.compile(r"^     - ?(.*)$")
+MAP_FLOP = re.compile(r"^``(spare_\d+_flop_\d+)`` (\S+)$")
+MAP_SPARE = re.compile(r"^``(spare_\d+_[a-z0-9]+_\d+)``$")
+MAP_POSITION = re.compile(r"^-?\d+(\.\d+)?$")
+
 
 class InputError(Exception):
     pass
@@ -122,6 +130,87 @@ def read_registers(libraries):
     if not registers:
         raise InputError("no register cell in the SEQ libraries")
     return registers
+
+
+def place_text(value):
+    return f"{value:.1f}" if value is not None else "unplaced"
+
+
+def read_reference(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"reference {path}: {getattr(error, 'strerror', None) or error}")
+
+    # rows of the list-table, each with the number of its first line
+    rows = []
+    state = "before"
+    for number, line in enumerate(lines, 1):
+        where = f"reference {path} line {number}"
+        if not line.strip():
+            continue
+        if state == "before":
+            if line.rstrip() == ".. list-table::":
+                state = "options"
+            elif not line.startswith(".. "):
+                raise InputError(f"{where}: '{line}' is neither a comment nor the list-table")
+            continue
+        if state == "options" and line.startswith("   :"):
+            if line.split() != [":header-rows:", "1"]:
+                raise InputError(f"{where}: '{line.strip()}', only :header-rows: 1 is expected")
+            state = "header"
+            continue
+        if state == "options":
+            raise InputError(f"{where}: the list-table has no :header-rows: 1")
+        row = MAP_ROW.match(line)
+        cell = MAP_CELL.match(line)
+        if row:
+            rows.append((number, [row.group(1).strip()]))
+        elif cell and rows:
+            rows[-1][1].append(cell.group(1).strip())
+        else:
+            raise InputError(f"{where}: '{line}' is not a row or cell of the list-table")
+    if not rows:
+        raise InputError(f"reference {path}: no list-table rows")
+
+    header = rows[0][1]
+    if header != MAP_COLUMNS and header != MAP_COLUMNS + [MAP_USED]:
+        raise InputError(f"reference {path} line {rows[0][0]}: columns {header}, {MAP_COLUMNS} expected "
+                         f"with or without {MAP_USED}")
+    reference = {}
+    for number, cells in rows[1:]:
+        where = f"reference {path} line {number}"
+        if len(cells) != len(header):
+            raise InputError(f"{where}: {len(cells)} cells, the header has {len(header)}")
+        if not re.fullmatch(r"[0-9]+", cells[0]):
+            raise InputError(f"{where}: cluster '{cells[0]}' is not a number")
+        cluster = int(cells[0])
+        if cluster in reference:
+            raise InputError(f"{where}: cluster {cluster} is listed twice")
+        position = []
+        for value in cells[1:3]:
+            if value != "unplaced" and not MAP_POSITION.match(value):
+                raise InputError(f"{where}: position '{value}' is not a number")
+            position.append(value if value == "unplaced" else place_text(float(value)))
+        gates = {}
+        if cells[3] != "none":
+            for entry in cells[3].split(", "):
+                match = MAP_FLOP.match(entry)
+                if not match or match.group(1) in gates:
+                    raise InputError(f"{where}: '{entry}' is not a spare flop and its gate")
+                gates[match.group(1)] = match.group(2)
+        used = None
+        if len(header) > len(MAP_COLUMNS):
+            used = set()
+            for entry in cells[4].split(", ") if cells[4] else []:
+                match = MAP_SPARE.match(entry)
+                if not match:
+                    raise InputError(f"{where}: '{entry}' is not a spare name")
+                used.add(match.group(1))
+        reference[cluster] = {"position": tuple(position), "gates": gates, "used": used}
+    if not reference:
+        raise InputError(f"reference {path}: no cluster rows")
+    return reference
 
 
 def section(text, name):
@@ -349,32 +438,89 @@ class Checker:
             self.problem(f"area share {100.0 * spare_area / area:.2f}% above {AREA_SHARE_MAX_PCT}% "
                          f"({spare_area:.1f} of {area:.1f} um2)")
 
+    def nearest(self, kind, free):
+        sites = numpy.array([self.centres[name] for name, (_, spare_kind) in self.spares.items()
+                             if spare_kind == kind and name in self.centres and not (free and name in self.used)])
+        if len(sites) == 0:
+            return None
+        nearest = numpy.empty(len(self.register_sites))
+        for start in range(0, len(self.register_sites), 4096):
+            block = self.register_sites[start:start + 4096]
+            distance = (numpy.abs(block[:, None, 0] - sites[None, :, 0])
+                        + numpy.abs(block[:, None, 1] - sites[None, :, 1]))
+            nearest[start:start + 4096] = distance.min(axis=1)
+        worst = int(nearest.argmax())
+        return len(sites), float(nearest[worst]), self.register_names[worst], int((nearest > REACH_MAX_UM).sum())
+
     def reach(self):
         self.reaches = {}
-        names = [name for name in self.centres if name not in self.spares]
-        if not names:
+        self.register_names = [name for name in self.centres if name not in self.spares]
+        if not self.register_names:
             self.problem("no placed register outside the spares, so reach cannot be measured")
             return
-        registers = numpy.array([self.centres[name] for name in names])
+        self.register_sites = numpy.array([self.centres[name] for name in self.register_names])
         for kind in CLUSTER:
-            sites = numpy.array([self.centres[name] for name, (_, spare_kind) in self.spares.items()
-                                 if spare_kind == kind and name in self.centres])
-            if len(sites) == 0:
+            reach = self.nearest(kind, free=False)
+            if reach is None:
                 self.problem(f"reach {kind}: no placed spare {kind}")
                 continue
-            nearest = numpy.empty(len(registers))
-            for start in range(0, len(registers), 4096):
-                block = registers[start:start + 4096]
-                distance = (numpy.abs(block[:, None, 0] - sites[None, :, 0])
-                            + numpy.abs(block[:, None, 1] - sites[None, :, 1]))
-                nearest[start:start + 4096] = distance.min(axis=1)
-            worst = int(nearest.argmax())
-            over = int((nearest > REACH_MAX_UM).sum())
-            self.reaches[kind] = (len(sites), float(nearest[worst]), names[worst], over)
+            self.reaches[kind] = reach
+            count, worst, register, over = reach
             if over:
-                self.problem(f"reach {kind}: {over} registers beyond {REACH_MAX_UM} um, worst {names[worst]} "
-                             f"at {nearest[worst]:.1f} um")
-        self.register_count = len(names)
+                self.problem(f"reach {kind}: {over} registers beyond {REACH_MAX_UM} um, worst {register} "
+                             f"at {worst:.1f} um")
+        self.register_count = len(self.register_names)
+
+    # what the spares left after an ECO still reach, judged only when asked
+    def free_reach(self, judge):
+        self.free_reaches = {}
+        if not self.register_names:
+            return
+        for kind in CLUSTER:
+            reach = self.nearest(kind, free=True)
+            self.free_reaches[kind] = reach
+            if reach is None:
+                if judge:
+                    self.problem(f"free reach {kind}: no free spare {kind} left")
+                continue
+            count, worst, register, over = reach
+            if judge and over:
+                self.problem(f"free reach {kind}: {over} registers beyond {REACH_MAX_UM} um of a free spare, "
+                             f"worst {register} at {worst:.1f} um")
+
+    def known(self, name):
+        component = self.design.components.get(name)
+        return component is not None and component["master"] in self.masters
+
+    def loads(self, net, source):
+        return [(instance, pin) for instance, pin in self.design.nets.get(net, [])
+                if (instance, pin) != source
+                and self.direction(instance, pin) == ("OUTPUT" if instance == "PIN" else "INPUT")]
+
+    # a spare is used once an input leaves the tie nets or its output drives a load
+    def classify(self):
+        self.tie_nets = {}
+        for name, (cluster, kind) in self.spares.items():
+            if kind in TIE_KINDS:
+                net = self.design.net_of.get((name, "L" if kind == "tielo" else "H"))
+                if net is not None:
+                    self.tie_nets[net] = cluster
+        self.used = {}
+        for name, (cluster, kind) in sorted(self.spares.items()):
+            if kind == "tielo" or not self.known(name):
+                continue
+            reasons = []
+            for pin, direction in sorted(self.pins(name).items()):
+                net = self.design.net_of.get((name, pin))
+                if net is None or (kind == "flop" and pin == "CLK"):
+                    continue
+                if direction == "INPUT" and net not in self.tie_nets:
+                    reasons.append(f"{pin} on {net}")
+                elif direction == "OUTPUT" and self.loads(net, (name, pin)):
+                    count = len(self.loads(net, (name, pin)))
+                    reasons.append(f"{pin} drives {count} {'load' if count == 1 else 'loads'} on {net}")
+            if reasons:
+                self.used[name] = reasons
 
     def ties(self):
         low_net = {}
@@ -395,20 +541,37 @@ class Checker:
                         or self.direction(instance, pin) != "INPUT":
                     self.problem(f"tie net {net} of cluster {cluster} also holds {instance} {pin}")
 
+        # a free spare stays tied to its own cluster with its output open. A used one needs every input on a
+        # driven net and must be the only driver of a net with loads.
         for name, (cluster, kind) in sorted(self.spares.items()):
-            if name not in self.design.components or self.design.components[name]["master"] not in self.masters:
+            if not self.known(name):
                 continue
+            used = name in self.used
+            inputs = tied = 0
             for pin, direction in sorted(self.pins(name).items()):
                 net = self.design.net_of.get((name, pin))
                 if kind == "tielo" and pin == "L":
                     continue
                 if kind == "flop" and pin == "CLK":
                     continue
-                if direction == "INPUT":
+                if direction == "INPUT" and used:
+                    inputs += 1
+                    if net is None:
+                        self.problem(f"{name} {pin} floats on a used spare")
+                    elif not self.drivers(net):
+                        self.problem(f"{name} {pin} floats on a used spare, net {net} has no driver")
+                    tied += net in self.tie_nets
+                elif direction == "INPUT":
                     if net is None:
                         self.problem(f"{name} {pin} floats, not tied low")
                     elif low_net.get(net) != cluster:
                         self.problem(f"{name} {pin} on net {net}, not tied to a TIELO of cluster {cluster}")
+                elif direction == "OUTPUT" and used:
+                    drivers = self.drivers(net) if net is not None else []
+                    if net is None or not self.loads(net, (name, pin)):
+                        self.problem(f"{name} {pin} drives no load on a used spare ({', '.join(self.used[name])})")
+                    elif len(drivers) > 1:
+                        self.problem(f"{name} {pin} on net {net} with {len(drivers)} drivers")
                 elif direction == "OUTPUT":
                     others = [connection for connection in self.design.nets.get(net, [])
                               if connection != (name, pin)]
@@ -416,6 +579,8 @@ class Checker:
                         self.problem(f"{name} {pin} not open, on net {net} with {len(others)} other pins")
                 else:
                     self.problem(f"unexpected pin: {name} {pin} has direction {direction}")
+            if used and inputs and tied == inputs:
+                self.problem(f"{name} is used with every input tied, so its output is constant")
 
     def drivers(self, net):
         return [(instance, pin) for instance, pin in self.design.nets.get(net, [])
@@ -471,6 +636,45 @@ class Checker:
             if count < FLOPS_PER_GATE_MIN:
                 self.problem(f"gate {unit_name(gate)}: {count} spare flops, at least {FLOPS_PER_GATE_MIN} expected")
 
+    def position(self, cluster):
+        x, y, _ = self.spreads.get(cluster, (None, None, None))
+        return place_text(x), place_text(y)
+
+    def used_in(self, cluster):
+        return {name for name in self.used if self.spares[name][0] == cluster}
+
+    # clusters as listed in a committed map, compared at the 0.1 um that the map prints
+    def compare(self, reference, path):
+        counts = Counter()
+        for cluster, row in sorted(reference.items()):
+            listed = "({}, {}) um".format(*row["position"])
+            if cluster not in self.clusters:
+                self.problem(f"reference: cluster {cluster} of {path} at {listed} is not in the layout")
+                counts["lost"] += 1
+                continue
+            if self.position(cluster) != row["position"]:
+                self.problem("reference: cluster {} moved, at ({}, {}) um in the layout and {} in {}".format(
+                    cluster, *self.position(cluster), listed, path))
+                counts["moved"] += 1
+            gates = {name: unit_name(gate) for name, gate in self.flop_gates.get(cluster, {}).items()}
+            for flop in sorted(set(gates) | set(row["gates"])):
+                counts["flops"] += 1
+                if gates.get(flop) != row["gates"].get(flop):
+                    self.problem(f"reference: {flop} on gate {gates.get(flop, 'none')}, "
+                                 f"{row['gates'].get(flop, 'none')} in {path}")
+                    counts["gates"] += 1
+            if row["used"] is not None:
+                used = self.used_in(cluster)
+                for name in sorted(used ^ row["used"]):
+                    state = ("used", "free") if name in used else ("free", "used")
+                    self.problem(f"reference: {name} {state[0]} in the layout, {state[1]} in {path}")
+                    counts["used"] += 1
+        for cluster in sorted(set(self.clusters) - set(reference)):
+            self.problem("reference: cluster {} at ({}, {}) um in the layout is not in {}".format(
+                cluster, *self.position(cluster), path))
+            counts["added"] += 1
+        return counts
+
 
 def table(rows, header):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
@@ -481,15 +685,14 @@ def table(rows, header):
 def write_map(path, checker):
     lines = [f".. generated by scripts/spare_cells.py, do not edit: {shlex.join(['python3'] + sys.argv)}", "",
              ".. list-table::", "   :header-rows: 1", "",
-             "   * - Cluster", "     - X (um)", "     - Y (um)", "     - Clock gate of each spare flop"]
+             f"   * - {MAP_COLUMNS[0]}", *(f"     - {column}" for column in MAP_COLUMNS[1:] + [MAP_USED])]
     for cluster in sorted(checker.clusters):
-        x, y, _ = checker.spreads.get(cluster, (None, None, None))
+        x, y = checker.position(cluster)
         flops = checker.flop_gates.get(cluster, {})
         gates = ", ".join(f"``{name}`` {unit_name(gate)}" for name, gate in sorted(flops.items()))
-        lines += [f"   * - {cluster}",
-                  f"     - {x:.1f}" if x is not None else "     - unplaced",
-                  f"     - {y:.1f}" if y is not None else "     - unplaced",
-                  f"     - {gates if gates else 'none'}"]
+        used = ", ".join(f"``{name}``" for name in sorted(checker.used_in(cluster)))
+        lines += [f"   * - {cluster}", f"     - {x}", f"     - {y}", f"     - {gates if gates else 'none'}",
+                  f"     - {used}".rstrip()]
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -498,6 +701,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--map", help="reStructuredText table of the clusters to write")
+    parser.add_argument("--reference", help="committed cluster table, as --map writes it, that the layout must match")
+    parser.add_argument("--free-reach", action="store_true",
+                        help=f"fail when a register is beyond {REACH_MAX_UM} um of the free spares of a kind")
     arguments = parser.parse_args()
 
     try:
@@ -507,6 +713,7 @@ def main():
         masters.update(cell_masters)
         registers = read_registers(files["slow_libs"])
         design = Design(arguments.def_file)
+        reference = read_reference(arguments.reference) if arguments.reference else None
     except InputError as error:
         print(f"SPARE_CELLS FAIL cannot read: {error}")
         return 1
@@ -517,9 +724,12 @@ def main():
     checker.check_content()
     checker.place()
     checker.share()
+    checker.classify()
     checker.reach()
+    checker.free_reach(arguments.free_reach)
     checker.ties()
     checker.clocks()
+    compared = checker.compare(reference, arguments.reference) if reference is not None else None
 
     # reach per kind
     rows = []
@@ -551,6 +761,52 @@ def main():
     if checker.spreads:
         spreads = sorted(spread for _, _, spread in checker.spreads.values())
         print(f"cluster spread: median {spreads[len(spreads) // 2]:.1f} um, largest {spreads[-1]:.1f} um")
+        print()
+
+    # used and free spares
+    kinds = Counter(kind for _, kind in checker.spares.values())
+    used = Counter(checker.spares[name][1] for name in checker.used)
+    rows = [[kind, kinds[kind], used[kind], kinds[kind] - used[kind]] for kind in [*CLUSTER, "tiehi"]]
+    print("spares used and free by kind")
+    table(rows, ["kind", "spares", "used", "free"])
+    print()
+    rows = []
+    for gate in sorted(checker.flops_per_gate):
+        flops = [name for cluster in checker.flop_gates.values() for name, flop_gate in cluster.items()
+                 if flop_gate == gate]
+        taken = sum(1 for name in flops if name in checker.used)
+        rows.append([unit_name(gate), len(flops), taken, len(flops) - taken])
+    if rows:
+        print("spare flops used and free by unit clock gate")
+        table(rows, ["gate", "flops", "used", "free"])
+        print()
+    for name, reasons in sorted(checker.used.items()):
+        print(f"used {name}: {', '.join(reasons)}")
+    if not checker.used:
+        print("used spares: none")
+    print()
+
+    rows = []
+    for kind in CLUSTER:
+        if kind in checker.free_reaches:
+            reach = checker.free_reaches[kind]
+            count, worst, register, over = reach if reach else (0, None, "none left", checker.register_count)
+            rows.append([kind, count, f"{worst:.1f}" if worst is not None else "-", over, register])
+    if rows:
+        judged = "judged" if arguments.free_reach else "reported only, judged with --free-reach"
+        print(f"reach from {checker.register_count} registers to the nearest free spare, limit {REACH_MAX_UM} um, "
+              f"{judged}")
+        table(rows, ["kind", "free", "worst um", "over", "worst register"])
+        print()
+
+    if compared is not None:
+        if any(row["used"] is not None for row in reference.values()):
+            used_column = f"{compared['used']} used spares differ"
+        else:
+            used_column = "used spares not listed"
+        print(f"reference {arguments.reference}: {len(reference)} clusters, {compared['lost']} lost, "
+              f"{compared['moved']} moved, {compared['added']} added, {compared['flops']} flop gates compared, "
+              f"{compared['gates']} differ, {used_column}")
 
     if arguments.map:
         write_map(arguments.map, checker)
@@ -564,10 +820,15 @@ def main():
     spare_area, area = checker.area_share
     worst = max((reach[1] for reach in checker.reaches.values()), default=None)
     reach = f"worst reach {worst:.1f} um" if worst is not None else "reach not measured"
+    exhausted = [kind for kind, free in checker.free_reaches.items() if free is None]
+    if exhausted:
+        reach += f", no free {' '.join(exhausted)} left"
+    elif checker.free_reaches:
+        reach += f", free spares {max(free[1] for free in checker.free_reaches.values()):.1f} um"
     gates = len(set().union(*checker.gates.values())) if checker.gates else 0
     verdict = "FAIL" if checker.problems else "PASS"
-    print(f"SPARE_CELLS {verdict} {len(checker.clusters)} clusters, {spares} spares, {ties} ties, "
-          f"cells {100.0 * count / max(cells, 1):.2f}% ({count} of {cells}), "
+    print(f"SPARE_CELLS {verdict} {len(checker.clusters)} clusters, {spares} spares, {len(checker.used)} used, "
+          f"{ties} ties, cells {100.0 * count / max(cells, 1):.2f}% ({count} of {cells}), "
           f"area {100.0 * spare_area / max(area, 1e-9):.2f}% ({spare_area:.1f} um2 of {area:.1f} um2), "
           f"{reach}, limit {REACH_MAX_UM} um, {gates} gates, "
           f"at least {min(checker.flops_per_gate.values(), default=0)} flops a gate")

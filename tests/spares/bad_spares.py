@@ -10,14 +10,17 @@ from pathlib import Path
 CHECK = Path(__file__).resolve().parent.parent.parent / "scripts" / "spare_cells.py"
 CLUSTER = 0
 PREFIX = f"spare_{CLUSTER}_"
-TIE_NET = f"{PREFIX}low_"
 MOVED_INPUT = (f"{PREFIX}nand2_0", "A")
 USED_OUTPUT = (f"{PREFIX}inv_0", "Y")
 UNGATED_FLOP = (f"{PREFIX}flop_0", "CLK")
-CLUSTER_PIN = re.compile(rf"\(\s*{PREFIX}[a-z0-9]+_\d+\s+\S+\s*\)\s?")
 MOVED_CLUSTER = 1
-MOVED_PREFIX = f"spare_{MOVED_CLUSTER}_"
+SHIFTED_CLUSTER = 2
+SHIFT_UM = 3
+OPEN_INPUT = (f"{PREFIX}and2_0", "B")
+BUFFER_NETS = ("eco_buffer_0", "eco_buffer_1")
+SPARE = re.compile(r"^- spare_(\d+)_")
 LOCATION = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+LOAD_PIN = re.compile(r"^[A-D]\d?$")
 
 
 def plain(name):
@@ -39,26 +42,32 @@ def section_of(line, current):
     return current
 
 
-# size of the cluster, a functional net and the net of the core_clk port
+# size and site of every cluster, a functional net, a load with its driver, and the net of the core_clk port
 def survey(path):
-    found = {"components": 0, "tie_nets": 0, "functional": None, "core_clk": None, "site": None}
+    found = {"clusters": {}, "functional": None, "load": None, "core_clk": None, "units": None}
     section = None
     statement = None
     with open(path) as handle:
         for line in handle:
             section = section_of(line, section)
             text = line.strip()
-            if section == "COMPONENTS" and text.startswith(f"- {PREFIX}"):
-                found["components"] += 1
+            spare = SPARE.match(text)
+            if spare:
+                cluster = found["clusters"].setdefault(int(spare.group(1)),
+                                                       {"components": 0, "tie_nets": 0, "site": None})
+            if section is None and text.startswith("UNITS DISTANCE MICRONS"):
+                found["units"] = int(text.split()[3])
+            elif section == "COMPONENTS" and spare:
+                cluster["components"] += 1
                 location = LOCATION.search(text)
-                if location and found["site"] is None:
-                    found["site"] = (location.group(2), location.group(3))
+                if location and cluster["site"] is None:
+                    cluster["site"] = (location.group(2), location.group(3))
             elif section == "PINS" and text.startswith("- core_clk "):
                 net = re.search(r"\+\s*NET\s+(\S+)", text)
                 found["core_clk"] = net.group(1) if net else None
-            elif section == "NETS" and text.startswith(f"- {TIE_NET}"):
-                found["tie_nets"] += 1
-            elif section == "NETS" and found["functional"] is None:
+            elif section == "NETS" and spare and "_low_" in text.split()[1]:
+                cluster["tie_nets"] += 1
+            elif section == "NETS" and (found["functional"] is None or found["load"] is None):
                 if text.startswith("- "):
                     statement = text
                 elif statement is not None:
@@ -66,40 +75,67 @@ def survey(path):
                 if statement is not None and statement.endswith(";"):
                     name = statement.split()[1]
                     head = statement.split("+", 1)[0]
-                    connections = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", head)
+                    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                     if (not name.startswith("spare_") and "USE SIGNAL" in statement and len(connections) >= 2
                             and not any(instance == "PIN" or instance.startswith("spare_")
-                                        for instance in connections)):
-                        found["functional"] = name
+                                        for instance, _ in connections)):
+                        found["functional"] = found["functional"] or name
+                        loads = [connection for connection in connections if LOAD_PIN.match(connection[1])]
+                        if found["load"] is None and loads and any(pin in ("Y", "QN") for _, pin in connections):
+                            found["load"] = (name, *loads[0])
                     statement = None
     return found
 
 
-class Move:
-    def __init__(self, instance, pin, net, connected=True):
-        self.connected = connected
-        self.pattern = pin_pattern(instance, pin)
-        self.token = f"( {instance} {pin} ) "
-        self.header = re.compile(rf"^(\s*-\s+{re.escape(net)})(\s|$)")
+# pins taken off their nets, put on existing nets, or on new nets
+class Rewire:
+    def __init__(self, detach=(), attach=None, new=None, connected=None):
+        self.patterns = [(instance, pin_pattern(instance, pin)) for instance, pin in detach]
+        self.attach = {net: (re.compile(rf"^(\s*-\s+{re.escape(net)})(\s|$)"), tokens(pins))
+                       for net, pins in (attach or {}).items()}
+        self.new = [f"    - {net} {tokens(pins)}+ USE SIGNAL ;\n" for net, pins in (new or {}).items()]
+        self.connected = len(detach) if connected is None else connected
+        self.expected = len(self.attach) + len(self.new)
         self.removed = 0
         self.added = 0
 
     def edit(self, line):
-        if self.pattern.search(line):
-            line, count = self.pattern.subn("", line)
-            self.removed += count
-        match = self.header.match(line)
-        if match:
-            line = f"{match.group(1)} {self.token}{line[match.end(1):].lstrip()}"
-            if not line.endswith("\n"):
-                line += "\n"
-            self.added += 1
+        if line.startswith("NETS ") and self.new:
+            self.added += len(self.new)
+            return f"NETS {int(line.split()[1]) + len(self.new)} ;\n" + "".join(self.new)
+        for instance, pattern in self.patterns:
+            if instance in line:
+                line, count = pattern.subn("", line)
+                self.removed += count
+        if not line.lstrip().startswith("- "):
+            return line
+        for header, token in self.attach.values():
+            match = header.match(line)
+            if match:
+                line = f"{match.group(1)} {token}{line[match.end(1):].lstrip()}"
+                if not line.endswith("\n"):
+                    line += "\n"
+                self.added += 1
         return line
 
+    def broken(self):
+        return self.removed != self.connected or self.added != self.expected
 
+
+def tokens(pins):
+    return "".join(f"( {instance} {pin} ) " for instance, pin in pins)
+
+
+def move(instance, pin, net, connected=1):
+    return Rewire([(instance, pin)], {net: [(instance, pin)]}, connected=connected)
+
+
+# a cluster with its tie nets, and its pins on other nets such as the flop clocks
 class Removal:
-    def __init__(self, found):
-        self.found = found
+    def __init__(self, cluster, counts):
+        self.prefix = f"spare_{cluster}_"
+        self.pins = re.compile(rf"\(\s*{self.prefix}[a-z0-9]+_\d+\s+\S+\s*\)\s?")
+        self.counts = counts
         self.skipping = False
         self.dropped = 0
 
@@ -109,66 +145,96 @@ class Removal:
             self.skipping = not text.endswith(";")
             return ""
         if section == "COMPONENTS" and text.startswith("COMPONENTS "):
-            return f"COMPONENTS {int(text.split()[1]) - self.found['components']} ;\n"
+            return f"COMPONENTS {int(text.split()[1]) - self.counts['components']} ;\n"
         if section == "NETS" and text.startswith("NETS "):
-            return f"NETS {int(text.split()[1]) - self.found['tie_nets']} ;\n"
-        if (section == "COMPONENTS" and text.startswith(f"- {PREFIX}")) or \
-                (section == "NETS" and text.startswith(f"- {TIE_NET}")):
+            return f"NETS {int(text.split()[1]) - self.counts['tie_nets']} ;\n"
+        if (section == "COMPONENTS" and text.startswith(f"- {self.prefix}")) or \
+                (section == "NETS" and text.startswith(f"- {self.prefix}low_")):
             self.skipping = not text.endswith(";")
             self.dropped += 1
             return ""
-        if section == "NETS" and PREFIX in line:
-            line = CLUSTER_PIN.sub("", line)
+        if section == "NETS" and self.prefix in line:
+            line = self.pins.sub("", line)
         return line
 
+    def broken(self):
+        return self.dropped == 0 or self.dropped != self.counts["components"] + self.counts["tie_nets"]
 
-# every cell of one cluster stacked on another cluster's site, so that its own registers lose their spares
+
+# every cell of one cluster put elsewhere
 class Relocation:
-    def __init__(self, site):
-        self.site = site
+    def __init__(self, cluster, place):
+        self.cluster = cluster
+        self.prefix = f"- spare_{cluster}_"
+        self.place = place
         self.moved = 0
 
     def edit(self, line, section):
-        if section == "COMPONENTS" and line.strip().startswith(f"- {MOVED_PREFIX}"):
-            line, count = LOCATION.subn(lambda match: f"+ {match.group(1)} ( {self.site[0]} {self.site[1]} )", line)
+        if section == "COMPONENTS" and line.strip().startswith(self.prefix):
+            line, count = LOCATION.subn(self.location, line)
             self.moved += count
         return line
 
+    def location(self, match):
+        x, y = self.place(int(match.group(2)), int(match.group(3)))
+        return f"+ {match.group(1)} ( {x} {y} )"
+
 
 def spoil(path, work, found):
-    moves = {
-        "input_moved": Move(*MOVED_INPUT, found["functional"]),
-        "output_used": Move(*USED_OUTPUT, found["functional"], connected=False),
-        "clock_ungated": Move(*UNGATED_FLOP, found["core_clk"]),
+    clusters = found["clusters"]
+    last = max(clusters)
+    functional = found["functional"]
+    load_net, load = found["load"][0], found["load"][1:]
+    shift = SHIFT_UM * found["units"]
+    site = clusters[CLUSTER]["site"]
+    inverters = [(f"{PREFIX}inv_{index}", pin) for index in (0, 1) for pin in ("A", "Y")]
+    spare_and = OPEN_INPUT[0]
+
+    # the open outputs of a spare have no net to leave
+    nets = {
+        "input_moved": move(*MOVED_INPUT, functional),
+        "output_used": move(*USED_OUTPUT, functional, connected=0),
+        "clock_ungated": move(*UNGATED_FLOP, found["core_clk"]),
+        "used_input_open": Rewire([load, (spare_and, "A"), OPEN_INPUT], {load_net: [(spare_and, "A")]},
+                                  {BUFFER_NETS[1]: [(spare_and, "Y"), load]}),
+        "used_buffer": Rewire([load, inverters[0], inverters[2]], {load_net: [inverters[0]]},
+                              {BUFFER_NETS[0]: inverters[1:3], BUFFER_NETS[1]: [inverters[3], load]}),
     }
-    removal = Removal(found)
-    relocation = Relocation(found["site"])
-    outputs = {name: open(work / f"{name}.def", "w") for name in ["cluster_removed", "cluster_moved", *moves]}
+    places = {
+        "cluster_moved": Relocation(MOVED_CLUSTER, lambda x, y: site),
+        "cluster_shifted": Relocation(SHIFTED_CLUSTER, lambda x, y: (x + shift, y)),
+    }
+    removals = {"cluster_removed": Removal(CLUSTER, clusters[CLUSTER]), "last_removed": Removal(last, clusters[last])}
+    outputs = {name: open(work / f"{name}.def", "w") for name in [*removals, *places, *nets]}
     section = None
     with open(path) as handle:
         for line in handle:
             section = section_of(line, section)
-            outputs["cluster_removed"].write(removal.edit(line, section))
-            outputs["cluster_moved"].write(relocation.edit(line, section))
-            for name, move in moves.items():
-                outputs[name].write(move.edit(line) if section == "NETS" else line)
+            for name, removal in removals.items():
+                outputs[name].write(removal.edit(line, section))
+            for name, place in places.items():
+                outputs[name].write(place.edit(line, section))
+            for name, rewire in nets.items():
+                outputs[name].write(rewire.edit(line) if section == "NETS" else line)
     for output in outputs.values():
         output.close()
 
-    # a recipe that missed its target would test a clean layout. An open output may have no net to leave.
+    # a recipe that missed its target would test a clean layout
     broken = []
-    if removal.dropped != found["components"] + found["tie_nets"] or removal.dropped == 0:
-        broken.append(f"cluster_removed dropped {removal.dropped} statements")
-    if relocation.moved != found["components"]:
-        broken.append(f"cluster_moved moved {relocation.moved} cells")
-    for name, move in moves.items():
-        if move.removed > 1 or (move.connected and move.removed == 0) or move.added != 1:
-            broken.append(f"{name} took {move.removed} pins off and put {move.added} on")
+    for name, removal in removals.items():
+        if removal.broken():
+            broken.append(f"{name} dropped {removal.dropped} statements")
+    for name, place in places.items():
+        if place.moved != clusters[place.cluster]["components"]:
+            broken.append(f"{name} moved {place.moved} cells")
+    for name, rewire in nets.items():
+        if rewire.broken():
+            broken.append(f"{name} took {rewire.removed} pins off and made {rewire.added} connections")
     return broken
 
 
-def check(path, platform):
-    return subprocess.Popen([sys.executable, str(CHECK), str(path), "--platform", str(platform)],
+def check(path, platform, *options):
+    return subprocess.Popen([sys.executable, str(CHECK), str(path), "--platform", str(platform), *options],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 
 
@@ -177,6 +243,8 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--reference", type=Path,
+                        help="committed spare map; without it, the map of the unspoilt layout is the reference")
     arguments = parser.parse_args()
     started = time.monotonic()
 
@@ -185,11 +253,23 @@ def main():
         return 1
     arguments.work.mkdir(parents=True, exist_ok=True)
 
-    clean = check(arguments.def_file, arguments.platform)
+    # the unspoilt layout writes the map that the spoilt ones are compared with, and passes the committed one
+    own_map = arguments.work / "spare_map.rst"
+    own_map.unlink(missing_ok=True)
+    options = ["--map", str(own_map)]
+    if arguments.reference:
+        options += ["--reference", str(arguments.reference)]
+    clean = check(arguments.def_file, arguments.platform, *options)
     found = survey(arguments.def_file)
-    if found["functional"] is None or found["core_clk"] is None or found["components"] == 0 or found["site"] is None:
+    clusters = found["clusters"]
+    needed = [CLUSTER, MOVED_CLUSTER, SHIFTED_CLUSTER]
+    if (found["functional"] is None or found["load"] is None or found["core_clk"] is None or found["units"] is None
+            or any(clusters.get(cluster, {}).get("site") is None for cluster in needed)
+            or max(clusters) in needed):
         clean.communicate()
-        print(f"no cluster {CLUSTER}, functional net or core_clk net in {arguments.def_file}: {found}")
+        print(f"no clusters {needed} and a last one, functional net, load, units or core_clk net in "
+              f"{arguments.def_file}: { {key: value for key, value in found.items() if key != 'clusters'} }, "
+              f"clusters {sorted(clusters)}")
         print("BAD_SPARES FAIL the layouts could not be spoilt")
         return 1
     broken = spoil(arguments.def_file, arguments.work, found)
@@ -207,32 +287,60 @@ def main():
         print("BAD_SPARES FAIL a spoilt layout was not written as intended")
         return 1
 
+    # a spare input moved to a functional net makes a used spare that drives nothing, and a spare output put
+    # on it fights the net's own driver
     functional = plain(found["functional"])
+    reference = str(arguments.reference or own_map)
+    last = max(clusters)
     cases = {
-        "cluster_removed": f"cluster {CLUSTER} missing",
-        "cluster_moved": "registers beyond",
-        "input_moved": f"{MOVED_INPUT[0]} {MOVED_INPUT[1]} on net {functional}, not tied",
-        "output_used": f"{USED_OUTPUT[0]} {USED_OUTPUT[1]} not open, on net {functional}",
-        "clock_ungated": f"{UNGATED_FLOP[0]} {UNGATED_FLOP[1]} reaches port core_clk",
+        "cluster_removed": (f"cluster {CLUSTER} missing", []),
+        "cluster_moved": ("registers beyond", []),
+        "input_moved": (f"{MOVED_INPUT[0]} Y drives no load on a used spare ({MOVED_INPUT[1]} on {functional})", []),
+        "output_used": (f"{USED_OUTPUT[0]} {USED_OUTPUT[1]} on net {functional} with 2 drivers", []),
+        "clock_ungated": (f"{UNGATED_FLOP[0]} {UNGATED_FLOP[1]} reaches port core_clk", []),
+        "last_removed": (f"reference: cluster {last} of {reference} at", ["--reference", reference]),
+        "cluster_shifted": (f"reference: cluster {SHIFTED_CLUSTER} moved", ["--reference", reference]),
+        "used_input_open": (f"{OPEN_INPUT[0]} {OPEN_INPUT[1]} floats on a used spare", []),
+        "used_unlisted": (f"reference: {PREFIX}inv_0 used in the layout, free in {own_map}",
+                          ["--reference", str(own_map)]),
     }
-    runs = {name: check(arguments.work / f"{name}.def", arguments.platform) for name in cases}
+    runs = {name: check(arguments.work / f"{name}.def", arguments.platform, *extra)
+            for name, (_, extra) in cases.items() if name != "used_unlisted"}
+    runs["used_unlisted"] = check(arguments.work / "used_buffer.def", arguments.platform, *cases["used_unlisted"][1])
+    runs["used_buffer"] = check(arguments.work / "used_buffer.def", arguments.platform)
     rejected = 0
-    for name, expected in cases.items():
+    for name, (expected, _) in cases.items():
         output = runs[name].communicate()[0]
         (arguments.work / f"{name}.log").write_text(output)
         lines = output.splitlines()
-        last = lines[-1] if lines else ""
+        last_line = lines[-1] if lines else ""
         named = any(expected in line for line in lines)
-        if runs[name].returncode == 1 and last.startswith("SPARE_CELLS FAIL") and named:
+        if runs[name].returncode == 1 and last_line.startswith("SPARE_CELLS FAIL") and named:
             rejected += 1
             print(f"{name}: rejected, {expected}")
         else:
             print(f"{name}: not rejected for '{expected}' (exit {runs[name].returncode})")
             print(output)
 
+    # two spare inverters put in front of one load, which must pass as used
+    output = runs["used_buffer"].communicate()[0]
+    (arguments.work / "used_buffer.log").write_text(output)
+    lines = output.splitlines()
+    last_line = lines[-1] if lines else ""
+    reported = all(any(line.startswith(f"used {PREFIX}inv_{index}: ") for line in lines) for index in (0, 1))
+    accepted = runs["used_buffer"].returncode == 0 and last_line.startswith("SPARE_CELLS PASS") \
+        and ", 2 used, " in last_line and reported
+    if accepted:
+        print(f"used_buffer: accepted, {PREFIX}inv_0 and {PREFIX}inv_1 reported used")
+    else:
+        print(f"used_buffer: not accepted with {PREFIX}inv_0 and {PREFIX}inv_1 used "
+              f"(exit {runs['used_buffer'].returncode})")
+        print(output)
+
     print(f"run time {time.monotonic() - started:.0f} s, spoilt copies in {arguments.work}")
-    verdict = "PASS" if rejected == len(cases) else "FAIL"
-    print(f"BAD_SPARES {verdict} {rejected} of {len(cases)} spoilt layouts rejected")
+    verdict = "PASS" if rejected == len(cases) and accepted else "FAIL"
+    print(f"BAD_SPARES {verdict} {rejected} of {len(cases)} spoilt layouts rejected, "
+          f"the used spares {'accepted' if accepted else 'not accepted'}")
     return 0 if verdict == "PASS" else 1
 
 

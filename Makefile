@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/eco.mk
 include tests/tests.mk
 
 BUILD_DIR ?= build/audio_decoder
@@ -269,3 +270,4 @@ include flow/spares.mk
 # the netlists, DEFs and GDS of releases 1.0, 1.1 and 2.0 as released
 release_checksums: $(BUILD_DIR)/final.gds $(ECO_BUILD)/final.gds grade_1ghz
 	sha256sum --strict --check runs/release_checksums.sha256
+include eco/dialnorm_hold.mk

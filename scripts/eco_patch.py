@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import json
 import math
 import random
 import re
@@ -180,8 +181,8 @@ class Netlist:
         return None
 
 
-def simulate(netlist, leaves, mask):
-    values = {}
+def simulate(netlist, leaves, mask, forced=None):
+    values = dict(forced or {})
     constants = {"ZERO": 0, "ONE": mask}
     for net in netlist.driver:
         if net in values:
@@ -253,6 +254,11 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--out", required=True, help="patch, as a Tcl dictionary")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--json", help="the patch again as JSON, for a mapping onto spare cells")
+    parser.add_argument("--register-target", action="store_true",
+                        help="a new register's cone reuses the routed nets nearest the registers on its clock")
+    parser.add_argument("--rewire-depth", type=int, default=0,
+                        help="levels of a changed input's routed logic searched for one pin to rewire instead")
     arguments = parser.parse_args()
 
     with open(arguments.platform) as handle:
@@ -342,7 +348,11 @@ def main():
     def reference(net):
         return {"net_of": list(old.driver[net])} if old.driver[net][0] != "port" else {"port": net}
 
+    context = {"values": new_values, "forced": {}}
+
     def realize(net, target):
+        if net in context["forced"]:
+            return {"const": 1 if context["forced"][net] else 0}
         if net in realized:
             return realized[net]
         key = new.leaf_key(net)
@@ -356,7 +366,7 @@ def main():
                 result = {"new": f"{driver[0]}/{driver[1]}"}
             realized[net] = result
             return result
-        value = new_values[net]
+        value = context["values"][net]
         matches = by_value.get(value)
         if matches:
             best = min(matches, key=lambda other: distance(other, target))
@@ -388,14 +398,260 @@ def main():
         instances.append({"name": fresh("cell"), "master": master, "pins": connections})
         return realized[net]
 
+    # cells that a new net would take, down to routed nets of the same function or its complement
+    def cone_size(net, seen, values=None, forced=None):
+        values = new_values if values is None else values
+        if net in seen or new.leaf_key(net) is not None or (forced and net in forced):
+            return 0
+        seen.add(net)
+        value = values[net]
+        if value in by_value:
+            return 0
+        if value ^ mask in by_value:
+            return 1
+        name, pin = new.driver[net]
+        master, pins = new.instances[name]
+        return 1 + sum(cone_size(other, seen, values, forced) for other_pin, other in pins.items()
+                       if other_pin in cells[master]["inputs"])
+
+    def comb_driver(netlist, net):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return None
+        name = driver[0]
+        if netlist.sequential(name) or not netlist.cells[netlist.instances[name][0]]["code"]:
+            return None
+        return name
+
+    # with the rewire point option, a changed register input keeps its routed logic where one input pin of that
+    # logic can take a net of the new netlist instead; the enables ahead of the register then stay as routed
+    def rewire_point(name, pin):
+        target = new_values[new.instances[name][1][pin]]
+        start = old.instances[name][1][pin]
+        cone = []
+        frontier = [(start, 0)]
+        while frontier:
+            net, depth = frontier.pop(0)
+            cell = comb_driver(old, net)
+            if cell is None or depth >= arguments.rewire_depth:
+                continue
+            cone.append((cell, depth))
+            master, pins = old.instances[cell]
+            frontier += [(pins[input_pin], depth + 1) for input_pin in old.cells[master]["inputs"] if input_pin in pins]
+        candidates = defaultdict(list)
+        seen = set()
+        frontier = [new.instances[name][1][pin]]
+        while frontier and len(seen) < 400:
+            net = frontier.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            candidates[new_values[net]].append(net)
+            cell = comb_driver(new, net)
+            if cell is not None:
+                master, pins = new.instances[cell]
+                frontier += [pins[input_pin] for input_pin in new.cells[master]["inputs"] if input_pin in pins]
+
+        def evaluate(net, cell, input_pin, value, memo):
+            if net in memo:
+                return memo[net]
+            driver = comb_driver(old, net)
+            if driver is None:
+                return old_values[net]
+            master, pins = old.instances[driver]
+            scope = {"ZERO": 0, "ONE": mask}
+            for other_pin in old.cells[master]["inputs"]:
+                if driver == cell and other_pin == input_pin:
+                    scope[other_pin] = value
+                elif other_pin in pins:
+                    other = pins[other_pin]
+                    scope[other_pin] = evaluate(other, cell, input_pin, value, memo) if affected(other) else old_values[other]
+            output = next(out_pin for out_pin, out_net in pins.items() if out_net == net)
+            memo[net] = eval(old.cells[master]["code"][output], {}, scope) & mask
+            return memo[net]
+
+        best = None
+        for cell, depth in cone:
+            master, pins = old.instances[cell]
+            path = set()
+            net = next(out_net for out_pin, out_net in pins.items() if out_pin in old.cells[master]["outputs"])
+            walk = [start]
+            parents = {}
+            for other_cell, _ in cone:
+                other_master, other_pins = old.instances[other_cell]
+                for input_pin in old.cells[other_master]["inputs"]:
+                    if input_pin in other_pins:
+                        parents.setdefault(other_pins[input_pin], set()).add(other_cell)
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                if current in path:
+                    continue
+                path.add(current)
+                for other_cell in parents.get(current, ()):
+                    other_master, other_pins = old.instances[other_cell]
+                    stack += [out_net for out_pin, out_net in other_pins.items()
+                              if out_pin in old.cells[other_master]["outputs"]]
+
+            def affected(other):
+                return other in path
+
+            # a candidate that repeats another leg of the cell, such as its enable, would put that leg's late
+            # arrival into the new logic as well
+            other_legs = set()
+            for other_pin in old.cells[master]["inputs"]:
+                if other_pin in pins:
+                    other_legs |= {old_values.get(pins[other_pin], -1), old_values.get(pins[other_pin], -1) ^ mask}
+
+            def repeats_leg(net, seen):
+                if net in seen:
+                    return False
+                seen.add(net)
+                value = new_values[net]
+                if value in other_legs:
+                    return True
+                if new.leaf_key(net) is not None or value in by_value or value ^ mask in by_value:
+                    return False
+                driver_name, _ = new.driver[net]
+                driver_master, driver_pins = new.instances[driver_name]
+                return any(repeats_leg(other, seen) for other_pin, other in driver_pins.items()
+                           if other_pin in cells[driver_master]["inputs"])
+
+            for input_pin in old.cells[master]["inputs"]:
+                if input_pin not in pins:
+                    continue
+                for value, nets in candidates.items():
+                    if value == old_values.get(pins[input_pin]):
+                        continue
+                    if evaluate(start, cell, input_pin, value, {}) != target:
+                        continue
+                    for candidate in nets:
+                        size = cone_size(candidate, set())
+                        key = (repeats_leg(candidate, set()), size, -depth, cell, input_pin)
+                        if best is None or key < best[0]:
+                            best = (key, cell, input_pin, candidate)
+        return best
+
+    # the cell that drives a changed input can often keep every leg but one: the other legs are held at the values
+    # that pass the free one, the same nets of the new netlist are held alike, and what the new input then computes
+    # goes to the free leg. the enables of the routed logic stay out of the new cone that way
+    def passing(master, free_pin):
+        cell = cells[master]
+        others = sorted(pin for pin in cell["inputs"] if pin != free_pin)
+        output = next(iter(cell["code"]))
+        for bits in range(1 << len(others)):
+            scope = {"ZERO": 0, "ONE": 1}
+            scope.update({pin: (bits >> index) & 1 for index, pin in enumerate(others)})
+            results = []
+            for value in (0, 1):
+                scope[free_pin] = value
+                results.append(eval(cell["code"][output], {}, scope) & 1)
+            if results == [0, 1]:
+                return {pin: (bits >> index) & 1 for index, pin in enumerate(others)}
+        return None
+
+    def cofactor_point(name, pin):
+        start = old.instances[name][1][pin]
+        cell = comb_driver(old, start)
+        if cell is None:
+            return None
+        master, pins = old.instances[cell]
+        new_net = new.instances[name][1][pin]
+        target = new_values[new_net]
+        options = []
+        for free_pin in sorted(cells[master]["inputs"]):
+            if free_pin not in pins:
+                continue
+            held = passing(master, free_pin)
+            if held is None:
+                continue
+            forced = {}
+            for other_pin, level in held.items():
+                value = old_values.get(pins[other_pin])
+                for net, other in new_values.items():
+                    if other == value:
+                        forced[net] = mask if level else 0
+                    elif other == value ^ mask:
+                        forced[net] = 0 if level else mask
+            if new_net in forced:
+                continue
+            values = simulate(new, leaves, mask, forced)
+            scope = {"ZERO": 0, "ONE": mask}
+            for other_pin in cells[master]["inputs"]:
+                scope[other_pin] = old_values.get(pins.get(other_pin), 0)
+            scope[free_pin] = values[new_net]
+            output = next(out_pin for out_pin, out_net in pins.items() if out_net == start)
+            if eval(cells[master]["code"][output], {}, scope) & mask != target:
+                continue
+            context_values = context["values"]
+            context["values"] = values
+            size = cone_size(new_net, set(), values, forced)
+            context["values"] = context_values
+            options.append((size, free_pin, cell, forced, values))
+        if not options:
+            return None
+        return min(options, key=lambda option: (option[0], option[1]))
+
+    # a rewired cell's output and everything it feeds up to the registers change function, so none of those nets
+    # may stand in for new logic
+    points = {}
+    for name, pin in changed:
+        point = cofactor_point(name, pin) if arguments.rewire_depth else None
+        if point is not None:
+            size, free_pin, cell, forced, values = point
+            points[(name, pin)] = ((False, size), cell, free_pin, None, forced, values)
+        else:
+            points[(name, pin)] = rewire_point(name, pin) if arguments.rewire_depth else None
+    stale = []
+    for point in points.values():
+        if point is None:
+            continue
+        master, pins = old.instances[point[1]]
+        stale += [net for out_pin, net in pins.items() if out_pin in cells[master]["outputs"]]
+    seen = set()
+    while stale:
+        net = stale.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, _ in old.loads.get(net, []):
+            if load == "port" or old.sequential(load) or not cells[old.instances[load][0]]["code"]:
+                continue
+            master, pins = old.instances[load]
+            stale += [out for out_pin, out in pins.items() if out_pin in cells[master]["outputs"]]
+    for value in list(by_value):
+        by_value[value] = [net for net in by_value[value] if net not in seen]
+
     reconnect = []
     for name, pin in changed:
         net = new.instances[name][1][pin]
-        reconnect.append({"instance": name, "pin": pin, "net": realize(net, locations.get(name))})
+        point = points[(name, pin)]
+        if point is not None and len(point) == 6:
+            _, cell, input_pin, _, forced, values = point
+            print(f"rewire: {name}/{pin} through {cell}/{input_pin}, the other legs held, {point[0][1]} new cells")
+            saved = dict(realized)
+            context.update(values=values, forced=forced)
+            reconnect.append({"instance": cell, "pin": input_pin, "net": realize(net, locations.get(cell))})
+            context.update(values=new_values, forced={})
+            realized.clear()
+            realized.update(saved)
+        elif point is not None:
+            _, cell, input_pin, candidate = point
+            print(f"rewire: {name}/{pin} through {cell}/{input_pin}, {point[0][1]} new cells"
+                  + (", repeating another leg of the cell" if point[0][0] else ""))
+            reconnect.append({"instance": cell, "pin": input_pin, "net": realize(candidate, locations.get(cell))})
+        else:
+            reconnect.append({"instance": name, "pin": pin, "net": realize(net, locations.get(name))})
     flops = []
     for name in added:
         master, pins = new.instances[name]
         target = None
+        if arguments.register_target:
+            clock = pins.get("CLK")
+            places = [locations[other] for other, (_, other_pins) in new.instances.items()
+                      if other in old.instances and other_pins.get("CLK") == clock and other in locations]
+            if places:
+                target = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
         entry = {"name": name, "master": master, "pins": {}}
         for pin, net in pins.items():
             if pin in cells[master]["inputs"] and pin != "CLK":
@@ -420,6 +676,9 @@ def main():
     }
     with open(arguments.out, "w") as handle:
         handle.write(tcl(patch)[1:-1] + "\n")
+    if arguments.json:
+        with open(arguments.json, "w") as handle:
+            json.dump(patch, handle, indent=1)
     print(f"eco patch: {len(changed)} changed register inputs, {len(added)} new registers, {len(removed)} removed "
           f"registers, {len(instances)} new cells, {len(reused)} routed nets reused ({len(inverted)} inverted)")
     for item in patch["changed"]:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of the design sources with an ECO patch applied, and its design description."""
+"""Copy of the design sources with ECO patches applied in turn, and its design description."""
 
 import argparse
 import json
@@ -13,7 +13,7 @@ SOURCES = ["design.json", "rtl", "tb", "model", "tests", "sim", "doc"]
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("patch", type=Path)
+    parser.add_argument("patches", type=Path, nargs="+", help="patches, each applied on the result of those before it")
     parser.add_argument("--out", type=Path, required=True, help="folder of the patched copy")
     parser.add_argument("--design", type=Path, required=True, help="design description of the patched copy")
     arguments = parser.parse_args()
@@ -28,15 +28,16 @@ def main():
             shutil.copy2(source, arguments.out / source)
 
     # a hunk that does not apply exactly stops the build
-    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
-                             "-d", str(arguments.out), "-i", str(arguments.patch.resolve())],
-                            capture_output=True, text=True)
-    print(result.stdout, end="")
-    rejects = list(arguments.out.rglob("*.rej"))
-    if result.returncode or rejects:
-        print(result.stderr, end="", file=sys.stderr)
-        print(f"eco_tree: {arguments.patch} does not apply", file=sys.stderr)
-        return 1
+    for patch in arguments.patches:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                                 "-d", str(arguments.out), "-i", str(patch.resolve())],
+                                capture_output=True, text=True)
+        print(result.stdout, end="")
+        rejects = list(arguments.out.rglob("*.rej"))
+        if result.returncode or rejects:
+            print(result.stderr, end="", file=sys.stderr)
+            print(f"eco_tree: {patch} does not apply", file=sys.stderr)
+            return 1
 
     # paths from the project's root, and the cases of the copy for the bench
     design = json.loads((arguments.out / "design.json").read_text())

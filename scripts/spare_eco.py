@@ -1,0 +1,582 @@
+#!/usr/bin/env python3
+"""Functional patch of a routed layout built from its spare cells alone."""
+
+import argparse
+import gzip
+import json
+import math
+import os
+import re
+import shlex
+import subprocess
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from eco_patch import Netlist, read_liberty, tcl  # noqa: E402
+
+REACH_MAX_UM = 20.0
+PRICE_SCALE = 10.0
+GATE_UM = 15.0
+CONE_DELAY_PS = 100
+SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+TIE_NET = re.compile(r"^spare_\d+_low_\d+$")
+UNIT_GATE = re.compile(r"^u_gate_(.+?)(?:\.u_gate)?\.u_icg$")
+REPEATER = re.compile(r"^(BUF|INV|CLK|HB)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_platform(path):
+    text = Path(path).read_text()
+    return dict(re.findall(r"^set (\w+) \{?([^}\n]*)\}?$", text, re.M))
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_components(def_path, sizes):
+    units = 1000
+    places = {}
+    masters = {}
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = COMPONENT.match(line)
+            if match:
+                name, master, x, y, _ = match.groups()
+                width, height = sizes.get(master, (0.0, 0.0))
+                places[plain(name)] = (int(x) / units + width / 2, int(y) / units + height / 2)
+                masters[plain(name)] = master
+    return places, masters
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def verilog_function(function, names):
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    return re.sub(r"\b[A-Za-z_]\w*\b", lambda match: names[match.group(0)], text)
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+# the cone of the patch as plain logic, with every routed net, port and new register output as an input
+def write_cone(patch, cells, path):
+    inputs = {}
+    wires = {}
+    outputs = []
+
+    def signal(reference):
+        if "const" in reference:
+            return "1'b1" if reference["const"] else "1'b0"
+        if "new" in reference and not reference["new"].endswith("/QN"):
+            return wires.setdefault(reference["new"], f"w{len(wires)}")
+        key = json.dumps(reference, sort_keys=True)
+        if key not in inputs:
+            inputs[key] = (f"i{len(inputs)}", reference)
+        return inputs[key][0]
+
+    lines = []
+    for cell in patch["instances"]:
+        master = cells[cell["master"]]
+        names = {}
+        output = None
+        for pin, reference in cell["pins"].items():
+            names[pin] = signal(reference)
+            if pin in master["outputs"]:
+                output = pin
+        function = master["outputs"][output]
+        lines.append(f"    assign {names[output]} = {verilog_function(function, names)};")
+    for index, flop in enumerate(patch["flops"]):
+        outputs.append((f"d{index}", signal(flop["pins"]["D"]), {"flop": index}))
+    for index, item in enumerate(patch["reconnect"]):
+        outputs.append((f"r{index}", signal(item["net"]), {"reconnect": index}))
+
+    ports = [name for name, _ in inputs.values()] + [name for name, _, _ in outputs]
+    text = [f"module spare_cone ({', '.join(ports)});"]
+    text += [f"    input {name};" for name, _ in inputs.values()]
+    text += [f"    output {name};" for name, _, _ in outputs]
+    text += [f"    wire {name};" for name in wires.values()]
+    text += lines
+    text += [f"    assign {name} = {source};" for name, source, _ in outputs]
+    text.append("endmodule")
+    Path(path).write_text("\n".join(text) + "\n")
+    return {name: reference for name, reference in inputs.values()}, {name: role for name, _, role in outputs}
+
+
+def write_libraries(paths, prices, folder):
+    """Copies of the libraries that hold only the priced masters, each with its price as its area."""
+    written = []
+    for index, path in enumerate(paths):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = list(re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text))
+        if not any(match.group(1) in prices for match in starts):
+            continue
+        parts = [text[:starts[0].start()]]
+        for match in starts:
+            depth = 0
+            end = match.end() - 1
+            while True:
+                if text[end] == "{":
+                    depth += 1
+                elif text[end] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            if match.group(1) in prices:
+                group, count = re.subn(r"area\s*:\s*[\d.]+\s*;?", f"area : {prices[match.group(1)]:.4f} ;",
+                                       text[match.start():end + 1], count=1)
+                if not count:
+                    raise SystemExit(f"spare_eco: {match.group(1)} has no area in {path}")
+                parts.append(group + "\n")
+        parts.append("}\n")
+        target = folder / f"spare_masters_{index}.lib"
+        target.write_text("".join(parts))
+        written.append(str(target))
+    return written
+
+
+def read_mapped(path, cells):
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    body = text[text.index(";") + 1:text.rindex("endmodule")]
+    instances = []
+    assigns = {}
+    for item in body.split(";"):
+        item = item.strip()
+        if not item or item.split()[0] in ("input", "output", "wire"):
+            continue
+        if item.startswith("assign"):
+            left, right = item[len("assign"):].split("=")
+            assigns[plain(left.strip())] = plain(right.strip())
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", item, re.S)
+        if not match:
+            raise SystemExit(f"spare_eco: unread statement in {path}: {item[:100]}")
+        master, name, connections = match.groups()
+        if master not in cells:
+            raise SystemExit(f"spare_eco: the cone uses {master}, which has no liberty")
+        pins = {pin: plain(net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections)}
+        instances.append((plain(name), master, pins))
+    return instances, assigns
+
+
+def clock_gate(netlist, instance):
+    net = netlist.instances[instance][1].get("CLK")
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return None
+        name, _ = driver
+        if UNIT_GATE.match(name):
+            return name
+        master, pins = netlist.instances[name]
+        inputs = [pin for pin in netlist.cells[master]["inputs"] if pin in pins]
+        if not REPEATER.match(master) or len(inputs) != 1:
+            return None
+        net = pins[inputs[0]]
+    return None
+
+
+def free_spares(netlist, places):
+    spares = defaultdict(list)
+    for name, (master, pins) in netlist.instances.items():
+        match = SPARE.match(name)
+        if not match or match.group(2) in ("tielo", "tiehi"):
+            continue
+        cell = netlist.cells[master]
+        used = False
+        for pin, net in pins.items():
+            if pin in cell["inputs"] and pin != "CLK":
+                driver = netlist.driver.get(net)
+                tied = TIE_NET.match(net) or (driver and driver[0] != "port" and SPARE.match(driver[0])
+                                              and SPARE.match(driver[0]).group(2) == "tiehi")
+                if not tied:
+                    used = True
+            elif pin in cell["outputs"] and netlist.loads.get(net):
+                used = True
+        if not used:
+            spares[master].append(name)
+    for names in spares.values():
+        names.sort(key=lambda name: tuple(int(part) for part in SPARE.match(name).group(1, 3)) + (name,))
+    return spares
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--patch", required=True, help="the functional patch as JSON")
+    parser.add_argument("--old", required=True, help="netlist of the routed database")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--work", required=True, help="folder for the cone and its synthesis")
+    parser.add_argument("--command", required=True, help="synthesis of the cone, given CONE_* in the environment")
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--out", required=True, help="connections, as a Tcl dictionary")
+    parser.add_argument("--report", required=True, help="the mapping, as reStructuredText")
+    arguments = parser.parse_args()
+
+    settings = read_platform(arguments.platform)
+    cells = read_liberty(settings["slow_libs"].split() + settings["macro_libs"].split())
+    patch = json.loads(Path(arguments.patch).read_text())
+    old = Netlist(arguments.old, cells)
+    sizes = read_sizes(settings["cell_lefs"].split() + settings["macro_lefs"].split())
+    places, _ = read_components(arguments.def_file, sizes)
+    spares = free_spares(old, places)
+    spare_masters = sorted(spares)
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # cone synthesis with the spare masters alone, and again with the masters that ran short left out
+    inputs, outputs = write_cone(patch, cells, work / "cone.v")
+
+    # each master is priced by the free spares of its kind near the registers that the cone reads and writes
+    cone_registers = {reference["net_of"][0] for reference in inputs.values()
+                      if "net_of" in reference and cells[old.instances[reference["net_of"][0]][0]]["sequential"]}
+    cone_registers |= {item["instance"] for item in patch["reconnect"]}
+    prices = {}
+    for master, names in spares.items():
+        if master.startswith("SDFH"):
+            continue
+        close = sum(1 for name in names
+                    if min(manhattan(places[name], places[register]) for register in cone_registers) <= REACH_MAX_UM)
+        prices[master] = PRICE_SCALE / max(close, 1)
+    libraries = write_libraries(settings["slow_libs"].split(), prices, work)
+
+    # the cone is mapped for delay first: its cells land far apart, so each level costs a long wire as well
+    (work / "cone.sdc").write_text(f"set_max_delay {CONE_DELAY_PS} -from [all_inputs] -to [all_outputs]\n")
+
+    def attempt(banned, tag):
+        (work / f"dont_use_{tag}.txt").write_text("\n".join(banned) + "\n")
+        environment = dict(os.environ, CONE_RTL=str(work / "cone.v"), CONE_NETLIST=str(work / f"cone_{tag}.v"),
+                           CONE_DONT_USE=str(work / f"dont_use_{tag}.txt"), CONE_LIBS=" ".join(libraries),
+                           CONE_SDC=str(work / "cone.sdc"))
+        with open(work / f"cone_{tag}.log", "w") as log:
+            result = subprocess.run(shlex.split(arguments.command), env=environment, stdout=log, stderr=subprocess.STDOUT)
+        if result.returncode:
+            return None
+        mapped, assigns = read_mapped(work / f"cone_{tag}.v", cells)
+        for _, master, _ in mapped:
+            if master not in spares:
+                raise SystemExit(f"spare_eco: the cone uses {master}, which no free spare offers")
+
+        # nets of the mapped cone: a port input is a routed net, a new register output or a constant
+        def source_of(name):
+            seen = 0
+            while name in assigns and seen < 100:
+                name = assigns[name]
+                seen += 1
+            return name
+
+        gates = {}
+        for flop in patch["flops"]:
+            sibling_gates = Counter(clock_gate(old, sibling) for sibling in flop["clock_siblings"] if sibling in old.instances)
+            sibling_gates.pop(None, None)
+            if not sibling_gates:
+                raise SystemExit(f"spare_eco: {flop['name']} has no clock gate among its siblings")
+            gates[flop["name"]] = sibling_gates.most_common(1)[0][0]
+
+        # every cell to map: cone cells by master, register by clock gate
+        variables = []
+        for name, master, pins in mapped:
+            variables.append({"name": name, "master": master, "pins": pins, "kind": master})
+        flop_variable = {}
+        for index, flop in enumerate(patch["flops"]):
+            flop_variable[index] = len(variables)
+            variables.append({"name": flop["name"], "master": "SDFHx1_ASAP7_75t_R", "kind": ("flop", gates[flop["name"]]),
+                              "pins": {"D": f"d{index}", "QN": f"q{index}"}})
+        qn_inputs = {}
+        for port, reference in inputs.items():
+            if "new" in reference and reference["new"].endswith("/QN"):
+                register = reference["new"][:-3]
+                index = next(i for i, flop in enumerate(patch["flops"]) if flop["name"] == register)
+                qn_inputs[port] = index
+
+        # endpoints by net name in the mapped cone, where a port net is named by the port
+        drivers = {}
+        loads = defaultdict(list)
+        for number, variable in enumerate(variables):
+            cell = cells[variable["master"]]
+            for pin, net in variable["pins"].items():
+                if net.startswith("d") and net in outputs and variable["kind"][0] == "flop":
+                    net = source_of(net)
+                    loads[net].append(("cell", number, pin))
+                    continue
+                if net.startswith("q") and variable["kind"][0] == "flop":
+                    index = int(net[1:])
+                    for port, flop_index in qn_inputs.items():
+                        if flop_index == index:
+                            drivers[port] = ("cell", number, pin)
+                    continue
+                net = source_of(net)
+                if pin in cell["outputs"]:
+                    drivers[net] = ("cell", number, pin)
+                else:
+                    loads[net].append(("cell", number, pin))
+        for port, role in outputs.items():
+            if "reconnect" in role:
+                item = patch["reconnect"][role["reconnect"]]
+                loads[source_of(port)].append(("fixed", item["instance"], item["pin"]))
+        for port, reference in inputs.items():
+            if port in drivers:
+                continue
+            if "net_of" in reference:
+                drivers[port] = ("fixed", reference["net_of"][0], reference["net_of"][1])
+            elif "port" in reference:
+                drivers[port] = ("port", reference["port"], None)
+        for net in list(loads):
+            if net not in drivers:
+                if net in ("1'b0", "1'b1"):
+                    raise SystemExit(f"spare_eco: the cone drives a constant, which this mapping does not follow")
+                raise SystemExit(f"spare_eco: net {net} of the cone has no driver")
+
+        def fixed_place(endpoint):
+            if endpoint[0] == "fixed":
+                return places[endpoint[1]]
+            return None
+
+        fixed_points = [fixed_place(endpoint) for net in loads for endpoint in [drivers[net]] + loads[net]
+                        if fixed_place(endpoint)]
+        centre = (sum(x for x, _ in fixed_points) / len(fixed_points), sum(y for _, y in fixed_points) / len(fixed_points))
+        position = [centre for _ in variables]
+
+        def place_of(endpoint):
+            if endpoint[0] == "cell":
+                return position[endpoint[1]]
+            return fixed_place(endpoint)
+
+        def candidates(variable):
+            kind = variable["kind"]
+            if isinstance(kind, tuple):
+                return [name for name in spares["SDFHx1_ASAP7_75t_R"] if clock_gate(old, name) == kind[1]]
+            return spares[kind]
+
+        choice = [None] * len(variables)
+        for _ in range(8):
+            targets = []
+            for number, variable in enumerate(variables):
+                points = []
+                for net in loads:
+                    endpoints = [drivers[net]] + loads[net]
+                    if not any(endpoint[0] == "cell" and endpoint[1] == number for endpoint in endpoints):
+                        continue
+                    if drivers[net][0] == "cell" and drivers[net][1] == number:
+                        others = loads[net]
+                    else:
+                        others = [drivers[net]]
+                    points += [place_of(endpoint) for endpoint in others if place_of(endpoint)]
+                targets.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                               if points else centre)
+            groups = defaultdict(list)
+            for number, variable in enumerate(variables):
+                groups[json.dumps(variable["kind"])].append(number)
+            new_choice = [None] * len(variables)
+            for numbers in groups.values():
+                pool = candidates(variables[numbers[0]])
+                if len(pool) < len(numbers):
+                    print(f"spare mapping: synthesis {tag} needs {len(numbers)} of {variables[numbers[0]]['kind']} "
+                          f"and {len(pool)} are free")
+                    return None
+                pairs = sorted((manhattan(targets[number], places[name]), number, name) for number in numbers for name in pool)
+                taken = set()
+                for _, number, name in pairs:
+                    if new_choice[number] is None and name not in taken:
+                        new_choice[number] = name
+                        taken.add(name)
+            for number, name in enumerate(new_choice):
+                position[number] = places[name]
+            if new_choice == choice:
+                break
+            choice = new_choice
+
+        # net lengths, x plus y from the driver to each load, cell centres
+        net_names = {}
+        for net in loads:
+            if drivers[net][0] == "cell":
+                variable = variables[drivers[net][1]]
+                if variable["kind"][0] == "flop" and isinstance(variable["kind"], tuple):
+                    net_names[net] = {"new": f"{arguments.prefix}_{choice[drivers[net][1]]}_qn"}
+                else:
+                    net_names[net] = {"new": f"{arguments.prefix}_net_{len(net_names)}"}
+            else:
+                net_names[net] = inputs[net]
+        lengths = []
+        for net in loads:
+            start = place_of(drivers[net])
+            if start is None:
+                continue
+            for endpoint in loads[net]:
+                lengths.append((manhattan(start, place_of(endpoint)), net, drivers[net], endpoint))
+        lengths.sort(key=lambda item: -item[0])
+
+        def describe(endpoint):
+            if endpoint[0] == "cell":
+                return f"{choice[endpoint[1]]}/{endpoint[2]}"
+            return f"{endpoint[1]}/{endpoint[2]}"
+
+        registers = {endpoint[1] for net in loads for endpoint in [drivers[net]] + loads[net]
+                     if endpoint[0] == "fixed" and cells[old.instances[endpoint[1]][0]]["sequential"]}
+
+        def near(name):
+            return min(manhattan(places[name], places[register]) for register in registers) <= REACH_MAX_UM
+
+        kind_counts = Counter(variable["kind"] for variable in variables)
+        near_counts = {kind: sum(1 for name in candidates({"kind": kind}) if near(name)) for kind in kind_counts}
+        free_counts = {kind: len(candidates({"kind": kind})) for kind in kind_counts}
+        # the longest chain from a base register through the cone, in um of wire with each gate counted as
+        # GATE_UM; wire dominates the cone's delay once its cells are spread over the die
+        arrival = {}
+
+        def reach_of(number):
+            if number in arrival:
+                return arrival[number]
+            arrival[number] = 0.0
+            best_length = 0.0
+            for net in loads:
+                if not any(endpoint[0] == "cell" and endpoint[1] == number for endpoint in loads[net]):
+                    continue
+                driver = drivers[net]
+                start = place_of(driver)
+                if start is None:
+                    continue
+                before = 0.0
+                if driver[0] == "cell" and not isinstance(variables[driver[1]]["kind"], tuple):
+                    before = reach_of(driver[1])
+                best_length = max(best_length, before + manhattan(start, position[number]))
+            arrival[number] = best_length + GATE_UM
+            return arrival[number]
+
+        chain = 0.0
+        for net in loads:
+            driver = drivers[net]
+            start = place_of(driver)
+            if start is None:
+                continue
+            before = reach_of(driver[1]) if driver[0] == "cell" and not isinstance(variables[driver[1]]["kind"], tuple) else 0.0
+            for endpoint in loads[net]:
+                if endpoint[0] == "fixed" or isinstance(variables[endpoint[1]]["kind"], tuple):
+                    chain = max(chain, before + manhattan(start, place_of(endpoint)))
+        over_count = sum(1 for item in lengths if item[0] > REACH_MAX_UM)
+        longest = lengths[0][0] if lengths else 0.0
+        total = sum(item[0] for item in lengths)
+        return dict(locals())
+
+    variants = [[]]
+    results = []
+    while len(results) < 6:
+        banned = variants[len(results)]
+        result = attempt(banned, len(results))
+        results.append(result)
+        if result is None:
+            break
+        # the kind that runs shortest near the cone is left out next, while another kind can stand in
+        short = [(count - result["near_counts"][kind], kind) for kind, count in result["kind_counts"].items()
+                 if not isinstance(kind, tuple) and count > result["near_counts"][kind]]
+        if not short:
+            break
+        variants.append(banned + [max(short)[1]])
+    tried = [(result["chain"], result["total"], index) for index, result in enumerate(results) if result is not None]
+    if not tried:
+        raise SystemExit("spare_eco: the cone could not be synthesized from the spare masters")
+    best = results[min(tried)[2]]
+    mapped, variables, drivers, loads, choice = (best[key] for key in ("mapped", "variables", "drivers", "loads", "choice"))
+    lengths, net_names, source_of, place_of, candidates, describe = (
+        best[key] for key in ("lengths", "net_names", "source_of", "place_of", "candidates", "describe"))
+    print(f"spare mapping: variant {min(tried)[2]} of {len(results)} taken, masters left out: "
+          f"{', '.join(variants[min(tried)[2]]) or 'none'}")
+
+    # connections for the layout stage: every pin of a used spare and every changed register input
+    connections = []
+    flops = []
+    for number, variable in enumerate(variables):
+        spare = choice[number]
+        for pin, net in variable["pins"].items():
+            if isinstance(variable["kind"], tuple) and pin == "QN":
+                ports = [port for port, index in best["qn_inputs"].items() if f"q{index}" == net]
+                if not ports or ports[0] not in net_names:
+                    continue
+                net = ports[0]
+            else:
+                net = source_of(net)
+            connections.append({"instance": spare, "pin": pin, "net": net_names[net]})
+        if isinstance(variable["kind"], tuple):
+            flops.append({"spare": spare, "register": variable["name"], "gate": variable["kind"][1]})
+    for port, role in outputs.items():
+        if "reconnect" in role:
+            item = patch["reconnect"][role["reconnect"]]
+            connections.append({"instance": item["instance"], "pin": item["pin"], "net": net_names[source_of(port)]})
+    Path(arguments.out).write_text(tcl({"connections": connections, "flops": flops})[1:-1] + "\n")
+
+    # the record: cells by kind against the free spares near the cone, flops on their gate, longest nets
+    registers = best["registers"]
+    rows = []
+    for kind, count in sorted(best["kind_counts"].items(), key=lambda item: str(item[0])):
+        label = f"SDFHx1 on {kind[1]}" if isinstance(kind, tuple) else kind.replace("_ASAP7_75t_R", "")
+        rows.append((label, count, best["free_counts"][kind], best["near_counts"][kind]))
+    longest = best["longest"]
+    over = [item for item in lengths if item[0] > REACH_MAX_UM]
+    variant_rows = []
+    for index, result in enumerate(results):
+        if result is None:
+            variant_rows.append((index, variants[index], "no mapping", "", "", ""))
+        else:
+            variant_rows.append((index, variants[index], str(len(result["mapped"])), f"{result['longest']:.1f}",
+                                 str(result["over_count"]), f"{result['chain']:.0f}"))
+    report = ["Spare mapping", "=============", "",
+              f"The cone holds {len(mapped)} cells and {len(patch['flops'])} registers; "
+              f"{len(registers)} registers of the base layout drive it or take it.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Synthesis", "     - Masters left out", "     - Cells", "     - Longest (um)",
+              f"     - Over {REACH_MAX_UM:.0f} um", f"     - Longest chain (um, {GATE_UM:.0f} a gate)"]
+    for index, banned, count, length, over_count, chain in variant_rows:
+        report += [f"   * - {index}", f"     - {', '.join(name.replace('_ASAP7_75t_R', '') for name in banned) or 'none'}",
+                   f"     - {count}", f"     - {length}", f"     - {over_count}", f"     - {chain}"]
+    report += ["",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Kind", "     - Needed", "     - Free spares", f"     - Free within {REACH_MAX_UM:.0f} um of those registers"]
+    for label, count, free, close in rows:
+        report += [f"   * - {label}", f"     - {count}", f"     - {free}", f"     - {close}"]
+    report += ["", f"Longest new connection {longest:.1f} um against the reach bound of {REACH_MAX_UM:.0f} um; "
+               f"{len(over)} of {len(lengths)} connections are longer.", "",
+               ".. list-table::", "   :header-rows: 1", "",
+               "   * - Length (um)", "     - Driver", "     - Load"]
+    for length, _, driver, endpoint in lengths[:max(12, len(over))]:
+        report += [f"   * - {length:.1f}", f"     - ``{describe(driver)}``", f"     - ``{describe(endpoint)}``"]
+    report += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Register", "     - Spare", "     - Clock gate"]
+    for flop in flops:
+        report += [f"   * - ``{flop['register']}``", f"     - ``{flop['spare']}``", f"     - ``{flop['gate']}``"]
+    Path(arguments.report).write_text("\n".join(report) + "\n")
+
+    for label, count, free, close in rows:
+        print(f"spare mapping: {label}: {count} needed, {free} free, {close} within {REACH_MAX_UM:.0f} um")
+    print(f"spare mapping: longest connection {longest:.1f} um, {len(over)} of {len(lengths)} over "
+          f"{REACH_MAX_UM:.0f} um")
+    print("spare mapping: " + ("fits the reach bound" if not over else "does not fit the reach bound"))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -42,16 +42,18 @@ export FLOW_DIR = flow
 
 all: flow
 
-ci: lint cases-check units reset_domains clock_gates function dialnorm_function four_state four_state_inject scan_chains flow check early \
-    equivalence scan_shift scan_shift_inject scan_spares_inject grade_1ghz_ci spares_ci
+ci: lint cases-check units reset_domains clock_gates function dialnorm_function dialnorm_hold_function four_state \
+    four_state_inject scan_chains flow check early equivalence scan_shift scan_shift_inject scan_spares_inject \
+    grade_1ghz_ci spares_ci
 
-# under make -j ci the function checks take their own seven cores, with the clock gate check after them, and the
-# rest runs in turn on the layout's eight, with the early sign-off (one timing run a mode) beside the checks after
+# under make -j ci the function checks take their own seven cores, with the clock gate check and the benches of the
+# patched sources of releases 1.1 and 1.3 after them, and the rest runs in turn on the layout's eight, with the early sign-off (one timing run a mode) beside the checks after
 # placement, and the placements of the 1 GHz grade and of release 1.2 in turn beside the scan checks. scan_chains
 # and scan_shift share a work folder, so they must never overlap
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 clock_gates: | function
 dialnorm_function: | clock_gates
+dialnorm_hold_function: | dialnorm_function
 early equivalence: | check
 grade_1ghz_ci: | equivalence
 spares_ci: | grade_1ghz_ci
@@ -189,14 +191,16 @@ $(BUILD_DIR)/final.png: $(STAMP_DIR)/final_image | $(RESULTS_DIR)/6_final.odb
 	DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# releases 1.0, 1.1 and 2.0 rebuilt to their release checksums, and the newest release of each speed, 1.2 at 900 MHz
-# and 2.0 at 1 GHz, signed off under the release bars with the target checks that the sign-off does not make. The
-# four whole sign-offs one after another would take about four hours, so signoff_all is a target of its own
-signoff: release_checksums spares_release grade_1ghz_release
+# releases 1.0, 1.1, 1.2 and 2.0 rebuilt to their release checksums, and the newest release of each speed, 1.3 at
+# 900 MHz and 2.0 at 1 GHz, signed off under the release bars with the target checks that the sign-off does not make.
+# The five whole sign-offs one after another would take about five hours, so signoff_all is a target of its own
+signoff: release_checksums dialnorm_hold_release grade_1ghz_release
 
 # every layout in full, both modes at every corner, each with its target checks: release 1.0, the ECO of release
-# 1.1, the 1 GHz grade and release 1.2. Run it without -j, since each layout's targets read its sign-off's parasitics
-signoff_all: signoff_run targets dialnorm_signoff_run dialnorm_targets grade_1ghz_signoff spares_signoff
+# 1.1, the 1 GHz grade, release 1.2 and the ECO of release 1.3. Run it without -j, since each layout's targets read
+# its sign-off's parasitics
+signoff_all: signoff_run targets dialnorm_signoff_run dialnorm_targets grade_1ghz_signoff spares_signoff \
+    dialnorm_hold_signoff
 
 SIGNOFF_ARGS ?=
 
@@ -267,7 +271,7 @@ include eco/dialnorm.mk
 include flow/grade_1ghz.mk
 include flow/spares.mk
 
-# the netlists, DEFs and GDS of releases 1.0, 1.1 and 2.0 as released
-release_checksums: $(BUILD_DIR)/final.gds $(ECO_BUILD)/final.gds grade_1ghz
+# the netlists, DEFs and GDS of releases 1.0, 1.1, 1.2 and 2.0 as released
+release_checksums: $(BUILD_DIR)/final.gds $(ECO_BUILD)/final.gds grade_1ghz spares
 	sha256sum --strict --check runs/release_checksums.sha256
 include eco/dialnorm_hold.mk

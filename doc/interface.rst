@@ -289,9 +289,32 @@ A status packet is a single beat with ``m_axis_tuser`` equal to 8 and ``m_axis_t
    * - 63:32
      - zero
 
-``dialnorm`` is the dialogue normalization code of the frame's bit stream information (ATSC A/52, section 5.4.2),
-passed as read, 0 included. For ``acmod`` 0 it is the code of the first channel, and ``dialnorm2`` is not reported.
-Release 1.0 carries zero in bits 23 to 19 of every status packet. Release 1.1 carries the field.
+``dialnorm`` is the dialogue normalization code of the frame's bit stream information (ATSC A/52, section 5.4.2). A
+code from 1 to 31 is passed as read. Code 0 is reserved, and a frame that carries it reports the held code of its
+service instead, which is the last nonzero ``dialnorm`` of a frame of that service whose status carried the field.
+Each service holds its own code, so frames of the main and associated services can be interleaved freely. For
+``acmod`` 0 the field is the code of the first channel, and ``dialnorm2`` is neither reported nor held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Held code
+   * - core reset
+     - 31 for both services
+   * - transport reset alone
+     - unchanged
+   * - ``DECODED``, ``UNSUPPORTED`` or ``BITSTREAM_ERROR`` status of a frame with ``dialnorm`` from 1 to 31
+     - the frame's ``dialnorm``, for the frame's service
+   * - the same statuses of a frame with ``dialnorm`` 0
+     - unchanged
+   * - any other status of a frame packet
+     - unchanged
+
+A frame that carries 0 before any frame of its service has set the code since the last core reset therefore reports
+31, and bits 23 to 19 of these three status codes are never 0. Release 1.0 carries zero in bits 23 to 19 of every
+status packet. Releases 1.1 and 1.2 carry the field as read, 0 included, and release 1.3 reports the held code in
+place of 0.
 
 The packet sequence number counts input packets of every kind from 0 after a core reset, modulo 256. A frame that a
 transport reset cut off counts as a packet.
@@ -414,10 +437,10 @@ falls are lost with the rest of their packet, so the source must not offer the f
 ``s_axis_tready`` has been low in a cycle after the reset was asserted.
 
 A core reset alone clears the input buffer on both sides, the frame buffer state, every unit of the core, the
-table-valid flag, the slot map (to its default), the delay-valid flags and the packet sequence number. Macro contents
-are not reset. A frame that is being received or decoded is discarded without a status, and a packet that was leaving
-on the output stops without ``m_axis_tlast``. After the reset, frames are refused with ``NO_TABLE`` until a table load
-completes.
+table-valid flag, the slot map (to its default), the delay-valid flags, the held ``dialnorm`` codes (see Status packets)
+and the packet sequence number. Macro contents are not reset. A frame that is being received or decoded is discarded
+without a status, and a packet that was leaving on the output stops without ``m_axis_tlast``. After the reset, frames
+are refused with ``NO_TABLE`` until a table load completes.
 
 A transport reset alone clears the input buffer on both sides and leaves the core running. Frames already received
 are decoded. A packet that the core had begun to take from the input buffer when the reset came is discarded and

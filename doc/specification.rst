@@ -631,8 +631,46 @@ A metal-only ECO follows these steps on the routed database of release 1.2:
    ``SI`` net of the nearest chain flip-flop, and drive that flip-flop's ``SI`` from the spare's ``QN``. The chain grows
    by one and its inversion changes, which the scan shift check reads from the stitch report, so the report is
    updated with the ECO.
-#. Route the changed nets incrementally and fill. No cell moves or changes master, so the base layers stay as they
-   are. The sign-off's frozen check with placement kept shows it.
+#. Route the changed nets with every other wire held. No cell is added, removed, moved or resized, so the base
+   layers stay as they are, fill included. The sign-off's frozen check keeps ``base_layers`` and the clock tree to show
+   it, and holds the metal layers that the change must not touch by name.
+
+Held dialnorm code
+------------------
+
+Release 1.3 reports a usable loudness level for every frame. A frame whose ``dialnorm`` is 1 to 31 reports it as
+read, as in release 1.1. Code 0 is reserved, and a frame that carries it reports the last nonzero ``dialnorm`` of its
+own service (main or associated) from the frames whose status carried the field since the last core reset, or 31 when
+there is none. Each service holds its own code, a core reset sets both to 31, and a transport reset alone or a frame
+with any other status leaves them as they are. The interface description gives the field. In the frame parser two
+5-bit registers hold the codes. A register takes the frame's ``dialnorm`` as soon as the frame's fields are final and
+the code is nonzero, which happens before the status is sent, and service and ``dialnorm`` stand still until the next
+descriptor is taken, so the status sees the same value as if the register were loaded with the status. The enable then
+comes from registers alone, away from the status strobe and the reset tree, which are the late signals of the parser.
+
+Release 1.3 is made as a metal-only ECO on the routed layout of release 1.2, with the steps above. The changed cone is
+synthesized from the spare masters alone. Each master is priced for the mapper at 10 over the number of its free
+spares within the reach bound of the registers that the cone reads and writes, so that kinds with four or three spares
+in a cluster (inverters and AO32 gates) are preferred to those with one, and the cone is mapped for delay, since its
+cells land far apart and each level costs a long wire. The master that runs shortest near the cone is then left out
+and the cone synthesized again, up to six times, and the mapping with the shortest chain of wire from a register
+through the cone (gates counted as 15 um each) is taken. New registers are mapped onto free spare flip-flops on the
+frame parser's clock gate, and gates onto free spares of their master, each at the spare nearest the middle of its
+connections.
+
+The five status bits keep their routed next-state gate (an AO32 that takes the status strobe, ``final_frame_fields``,
+the field bit, the register's own output and its hold enable), and only the field leg is rewired, to the new
+``status_dialnorm`` bit. The RTL keeps that signal as a net of its own so that the resynthesized netlist has it. The
+strobe and reset paths into the status register then stay as routed, and the new logic loads neither of them. A leg
+can be rewired only where the gate feeds the register alone.
+
+The changed nets are routed in a session of their own from the DEF, in which every other net's wires are held as
+special wiring that the router cannot move, on the flow's signal layers M2 to M7, and their wires are spliced into the
+layout. Where the router leaves a violation, the held nets within 1 um of it are routed again with the changed ones,
+for up to three rounds. The masks that such an ECO changes are M1 (where a new via lands on a spare's pin), V1 to V6
+and M2 to M7: a routed net that the cone reads gains loads and is routed again whole, and a tie net that loses inputs
+too, on any signal layer. The base layers (wells, implants, active, gate, contacts and the cells' own shapes, fill
+included) and the power mesh on V7, M8, V8 and M9 stay as in release 1.2.
 
 Targets
 -------

@@ -99,3 +99,94 @@ $(HOLD_RESULTS)/eco_spliced.def: $(HOLD_RESULTS)/eco_scratch_routed.def
 $(HOLD_RESULTS)/6_final.odb: $(HOLD_RESULTS)/eco_spliced.def flow/eco_final.tcl
 	$(HOLD_LAYOUT) ECO_DEF=$< ECO_PATCH=$(HOLD_BUILD)/spare_patch.tcl \
 	    $(call RUN_ECO_LAYOUT,flow/eco_final.tcl) 2>&1 | tee $(HOLD_LOGS)/eco_final.log
+
+.PHONY: dialnorm_hold dialnorm_hold_signoff dialnorm_hold_signoff_run dialnorm_hold_release dialnorm_hold_targets
+.PHONY: dialnorm_hold_slvt_share dialnorm_hold_clock_skew dialnorm_hold_rc_correlation dialnorm_hold_stage_margins
+.PHONY: dialnorm_hold_idle_power dialnorm_hold_scan_shift dialnorm_hold_four_state dialnorm_hold_clock_gates
+.PHONY: dialnorm_hold_spare_cells dialnorm_hold_spare_map views_1_3 views_1_3_check
+
+# the routed layout of release 1.3, its GDS and its picture
+dialnorm_hold: $(HOLD_BUILD)/final.gds $(HOLD_BUILD)/final.png
+
+$(HOLD_BUILD)/final.gds: $(HOLD_RESULTS)/6_final.odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd platform=$(SPARE_PLATFORM) \
+	    -rd def_file=$(HOLD_RESULTS)/6_final.def -rd out_file=$@ -rd top=$(DESIGN_NAME) 2>&1 | tee $(HOLD_LOGS)/7_gds.log
+
+$(HOLD_BUILD)/final.png: $(HOLD_RESULTS)/6_final.odb flow/image.tcl
+	DEF_FILE=$(HOLD_RESULTS)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/image.tcl
+
+# hand-off views of release 1.3
+$(HOLD_STAMPS)/final: $(HOLD_RESULTS)/6_final.odb
+	$(HOLD_STAMP)
+
+$(eval $(call VIEW_RULES,views_1_3,$(HOLD_BUILD),$(HOLD_RESULTS),$(HOLD_STAMPS)/final,$(HOLD_STAMPS)))
+
+# the sign-off of release 1.3 and every target that it does not measure, on its layout; the frozen check compares
+# with release 1.2's routed layout
+dialnorm_hold_signoff: dialnorm_hold_signoff_run dialnorm_hold_targets
+
+dialnorm_hold_signoff_run: dialnorm_hold $(HOLD_BUILD)/design.json
+	signoff run $(HOLD_CONFIG) $(SIGNOFF_ARGS) --out $(HOLD_BUILD)/signoff
+
+# under the release bars, then the targets, which read the sign-off's parasitics
+dialnorm_hold_release: dialnorm_hold $(HOLD_BUILD)/design.json
+	signoff run $(HOLD_CONFIG) --release --out $(HOLD_BUILD)/signoff
+	$(MAKE) --no-print-directory -j1 -k dialnorm_hold_targets
+
+HOLD_TARGETS = $(HOLD_BUILD)/targets
+
+dialnorm_hold_targets: dialnorm_hold_slvt_share dialnorm_hold_clock_skew dialnorm_hold_rc_correlation \
+    dialnorm_hold_stage_margins dialnorm_hold_idle_power dialnorm_hold_scan_shift dialnorm_hold_four_state \
+    dialnorm_hold_clock_gates dialnorm_hold_spare_cells
+
+dialnorm_hold_slvt_share: $(HOLD_RESULTS)/6_final.odb
+	python3 scripts/slvt_share.py $(HOLD_RESULTS)/6_final.def --leakage $(SPARE_PLATFORM)
+
+dialnorm_hold_clock_skew: $(HOLD_RESULTS)/6_final.odb
+	mkdir -p $(HOLD_TARGETS)
+	rm -f $(HOLD_TARGETS)/6_final.spef
+	python3 scripts/clock_skew.py $(HOLD_RESULTS)/6_final.def --platform $(SPARE_PLATFORM) \
+	    --spef $(HOLD_TARGETS)/6_final.spef --work $(HOLD_TARGETS)/skew --threads 4
+
+# release 1.2's guides, with the guides of the ECO's route for the nets that it rerouted
+$(HOLD_RESULTS)/6_final.guide: $(HOLD_RESULTS)/eco_scratch_routed.def
+	python3 scripts/spare_route.py guides $(SPARE_BUILD)/results/5_1_global_route.guide \
+	    --routed $(HOLD_RESULTS)/eco_global_route.guide --nets $(HOLD_RESULTS)/eco_route_nets.txt --out $@
+
+dialnorm_hold_rc_correlation: dialnorm_hold_clock_skew $(HOLD_RESULTS)/6_final.guide
+	python3 scripts/rc_fit.py $(HOLD_RESULTS)/6_final.def --check --table flow/rc_table.tcl --platform $(SPARE_PLATFORM) \
+	    --spef $(HOLD_TARGETS)/6_final.spef --guides $(HOLD_RESULTS)/6_final.guide --work $(HOLD_TARGETS)/rc \
+	    --threads 4 --command "$(ESTIMATE_TIMER)"
+
+# the flow's stages of release 1.2 against the routed layout of release 1.3
+dialnorm_hold_stage_margins: dialnorm_hold_clock_skew
+	python3 scripts/stage_margins.py $(SPARE_BUILD)/results --stage routed=$(HOLD_RESULTS)/6_final.def \
+	    --platform $(SPARE_PLATFORM) --spef $(HOLD_TARGETS)/6_final.spef --work $(HOLD_TARGETS)/margins --threads 4 \
+	    --command "$(ESTIMATE_TIMER)" --compare-command "openroad -no_init -no_splash -exit"
+
+dialnorm_hold_idle_power: $(HOLD_RESULTS)/6_final.odb $(HOLD_BUILD)/design.json
+	python3 scripts/idle_power.py $(HOLD_RESULTS)/6_final.v --platform $(SPARE_PLATFORM) --design $(HOLD_BUILD)/design.json \
+	    --spef $(HOLD_BUILD)/signoff/parasitics/TT.spef --work $(HOLD_TARGETS)/power
+
+# the used spare flops are on the chains, the others stay off them
+dialnorm_hold_scan_shift: $(HOLD_RESULTS)/6_final.odb
+	SIMULATE=$(SIMULATE) BUILD_DIR=$(HOLD_BUILD) tests/scan_shift/run.sh --netlist $(HOLD_RESULTS)/6_final.v \
+	    --report $(HOLD_LOGS)/eco_connect.log --work $(HOLD_TARGETS)/scan_shift --spares spare_ \
+	    --chained-spares $(HOLD_RESULTS)/eco_chained_spares.txt
+
+dialnorm_hold_four_state: $(HOLD_BUILD)/design.json
+	SIMULATE=$(SIMULATE) tests/four_state/run.sh --rtl $(HOLD_TREE)/rtl --work $(CHECKS_DIR)/dialnorm_hold_four_state
+
+dialnorm_hold_clock_gates: $(HOLD_BUILD)/design.json
+	BUILD_DIR=$(HOLD_BUILD)/clock_gates SOURCE_DIR=$(HOLD_TREE) tests/clock_gates/run.sh
+
+# the spares used and left, every cluster against the committed map, then the check on spoilt layouts
+dialnorm_hold_spare_cells: $(HOLD_RESULTS)/6_final.odb
+	python3 scripts/spare_cells.py --platform $(SPARE_PLATFORM) $(HOLD_RESULTS)/6_final.def --reference doc/spare_map.rst
+	python3 tests/spares/bad_spares.py $(HOLD_RESULTS)/6_final.def --platform $(SPARE_PLATFORM) \
+	    --reference doc/spare_map.rst --work $(HOLD_BUILD)/spares_bad
+
+# the cluster table of the integration notes, with the spares that release 1.3 uses
+dialnorm_hold_spare_map: $(HOLD_RESULTS)/6_final.odb
+	python3 scripts/spare_cells.py --platform $(SPARE_PLATFORM) $(HOLD_RESULTS)/6_final.def --map doc/spare_map.rst

@@ -1,56 +1,3 @@
-diff -ruN -x build eco_base/doc/interface.rst eco_work/doc/interface.rst
---- eco_base/doc/interface.rst
-+++ eco_work/doc/interface.rst
-@@ -289,9 +289,31 @@
-    * - 63:32
-      - zero
- 
--``dialnorm`` is the dialogue normalization code of the frame's bit stream information (ATSC A/52, section 5.4.2),
--passed as read, 0 included. For ``acmod`` 0 it is the code of the first channel, and ``dialnorm2`` is not reported.
--Release 1.0 carries zero in bits 23 to 19 of every status packet. Release 1.1 carries the field.
-+``dialnorm`` is the dialogue normalization code of the frame's bit stream information (ATSC A/52, section 5.4.2). A
-+code from 1 to 31 is passed as read. Code 0 is reserved, and a frame that carries it reports the held code of its
-+service instead, which is the last nonzero ``dialnorm`` of a frame of that service whose status carried the field.
-+Each service holds its own code, so frames of the main and associated services can be interleaved freely. For
-+``acmod`` 0 the field is the code of the first channel, and ``dialnorm2`` is neither reported nor held.
-+
-+.. list-table::
-+   :header-rows: 1
-+
-+   * - Event
-+     - Held code
-+   * - core reset
-+     - 31 for both services
-+   * - transport reset alone
-+     - unchanged
-+   * - ``DECODED``, ``UNSUPPORTED`` or ``BITSTREAM_ERROR`` status of a frame with ``dialnorm`` from 1 to 31
-+     - the frame's ``dialnorm``, for the frame's service
-+   * - the same statuses of a frame with ``dialnorm`` 0
-+     - unchanged
-+   * - any other status of a frame packet
-+     - unchanged
-+
-+A frame that carries 0 before any frame of its service has set the code since the last core reset therefore reports
-+31, and bits 23 to 19 of these three status codes are never 0. Release 1.0 carries zero in bits 23 to 19 of every
-+status packet. Release 1.1 carries the field as read, 0 included, and release 1.3 reports the held code in place of 0.
- 
- The packet sequence number counts input packets of every kind from 0 after a core reset, modulo 256. A frame that a
- transport reset cut off counts as a packet.
-@@ -414,10 +436,10 @@
- ``s_axis_tready`` has been low in a cycle after the reset was asserted.
- 
- A core reset alone clears the input buffer on both sides, the frame buffer state, every unit of the core, the
--table-valid flag, the slot map (to its default), the delay-valid flags and the packet sequence number. Macro contents
--are not reset. A frame that is being received or decoded is discarded without a status, and a packet that was leaving
--on the output stops without ``m_axis_tlast``. After the reset, frames are refused with ``NO_TABLE`` until a table load
--completes.
-+table-valid flag, the slot map (to its default), the delay-valid flags, the held ``dialnorm`` codes (see Status packets)
-+and the packet sequence number. Macro contents are not reset. A frame that is being received or decoded is discarded
-+without a status, and a packet that was leaving on the output stops without ``m_axis_tlast``. After the reset, frames
-+are refused with ``NO_TABLE`` until a table load completes.
- 
- A transport reset alone clears the input buffer on both sides and leaves the core running. Frames already received
- are decoded. A packet that the core had begun to take from the input buffer when the reset came is discarded and
 diff -ruN -x build eco_base/model/cases.py eco_work/model/cases.py
 --- eco_base/model/cases.py
 +++ eco_work/model/cases.py
@@ -216,18 +163,19 @@ diff -ruN -x build eco_base/model/decoder.py eco_work/model/decoder.py
 diff -ruN -x build eco_base/rtl/frame_parser.sv eco_work/rtl/frame_parser.sv
 --- eco_base/rtl/frame_parser.sv
 +++ eco_work/rtl/frame_parser.sv
-@@ -163,6 +163,10 @@
+@@ -163,6 +163,11 @@
      logic [2:0]  acmod;
      logic        lfeon;
      logic [4:0]  dialnorm;
 +    // last nonzero dialnorm of each service, reported for a frame that carries the reserved code 0
 +    logic [4:0]  held_dialnorm_main;
 +    logic [4:0]  held_dialnorm_associated;
-+    logic [4:0]  status_dialnorm;
++    // kept as nets of their own, so that a metal-only change can take the status field up where it is formed
++    (* keep *) logic [4:0] status_dialnorm;
      logic [2:0]  nfchans;
      logic [2:0]  nch;
      logic        present;
-@@ -631,6 +635,8 @@
+@@ -631,6 +636,8 @@
              acmod <= 3'd0;
              lfeon <= 1'b0;
              dialnorm <= 5'd0;
@@ -236,7 +184,7 @@ diff -ruN -x build eco_base/rtl/frame_parser.sv eco_work/rtl/frame_parser.sv
              nfchans <= 3'd2;
              nch <= 3'd2;
              present <= 1'b0;
-@@ -1373,7 +1379,7 @@
+@@ -1373,7 +1380,7 @@
                          st_valid <= 1'b1;
                          st_after <= pcm_jobs;
                          st_data <= {32'd0, sequence_number,
@@ -245,7 +193,7 @@ diff -ruN -x build eco_base/rtl/frame_parser.sv eco_work/rtl/frame_parser.sv
                                      final_reason,
                                      final_frame_fields && lfeon,
                                      final_frame_fields ? acmod : 3'd0,
-@@ -1392,11 +1398,25 @@
+@@ -1392,11 +1399,25 @@
              if (slot_map_taken) begin
                  delay_valid <= 8'd0;
              end

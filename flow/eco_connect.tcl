@@ -107,6 +107,7 @@ proc on_chain {inst} {
     expr {$net ne "NULL" && ![string match spare_* [$net getName]]}
 }
 
+set chained_spares {}
 foreach flop [dict get $patch flops] {
     set inst [find_inst [dict get $flop spare]]
     set clock [[$inst findITerm CLK] getNet]
@@ -137,7 +138,11 @@ foreach flop [dict get $patch flops] {
     touch $chain_net
     touch [[$inst findITerm QN] getNet]
     puts "eco: [$inst getName] holds [dict get $flop register], scanned ahead of [$nearest getName]"
+    lappend chained_spares [$inst getName]
 }
+set handle [open $::env(RESULTS_DIR)/eco_chained_spares.txt w]
+puts $handle [join $chained_spares "\n"]
+close $handle
 
 # every touched net is routed again from its new pins, with the wires of all others held
 foreach net [dict values $touched_nets] {

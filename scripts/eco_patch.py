@@ -181,8 +181,8 @@ class Netlist:
         return None
 
 
-def simulate(netlist, leaves, mask, forced=None):
-    values = dict(forced or {})
+def simulate(netlist, leaves, mask):
+    values = {}
     constants = {"ZERO": 0, "ONE": mask}
     for net in netlist.driver:
         if net in values:
@@ -348,11 +348,7 @@ def main():
     def reference(net):
         return {"net_of": list(old.driver[net])} if old.driver[net][0] != "port" else {"port": net}
 
-    context = {"values": new_values, "forced": {}}
-
     def realize(net, target):
-        if net in context["forced"]:
-            return {"const": 1 if context["forced"][net] else 0}
         if net in realized:
             return realized[net]
         key = new.leaf_key(net)
@@ -366,7 +362,7 @@ def main():
                 result = {"new": f"{driver[0]}/{driver[1]}"}
             realized[net] = result
             return result
-        value = context["values"][net]
+        value = new_values[net]
         matches = by_value.get(value)
         if matches:
             best = min(matches, key=lambda other: distance(other, target))
@@ -399,19 +395,18 @@ def main():
         return realized[net]
 
     # cells that a new net would take, down to routed nets of the same function or its complement
-    def cone_size(net, seen, values=None, forced=None):
-        values = new_values if values is None else values
-        if net in seen or new.leaf_key(net) is not None or (forced and net in forced):
+    def cone_size(net, seen):
+        if net in seen or new.leaf_key(net) is not None:
             return 0
         seen.add(net)
-        value = values[net]
+        value = new_values[net]
         if value in by_value:
             return 0
         if value ^ mask in by_value:
             return 1
         name, pin = new.driver[net]
         master, pins = new.instances[name]
-        return 1 + sum(cone_size(other, seen, values, forced) for other_pin, other in pins.items()
+        return 1 + sum(cone_size(other, seen) for other_pin, other in pins.items()
                        if other_pin in cells[master]["inputs"])
 
     def comb_driver(netlist, net):
@@ -496,14 +491,13 @@ def main():
             def affected(other):
                 return other in path
 
+            # a rewired cell must feed the register alone, or its other loads would change with it
+            if any(len(old.loads.get(other, [])) != 1 for other in path):
+                continue
+
             # a candidate that repeats another leg of the cell, such as its enable, would put that leg's late
             # arrival into the new logic as well
-            other_legs = set()
-            for other_pin in old.cells[master]["inputs"]:
-                if other_pin in pins:
-                    other_legs |= {old_values.get(pins[other_pin], -1), old_values.get(pins[other_pin], -1) ^ mask}
-
-            def repeats_leg(net, seen):
+            def repeats_leg(net, seen, other_legs):
                 if net in seen:
                     return False
                 seen.add(net)
@@ -514,12 +508,17 @@ def main():
                     return False
                 driver_name, _ = new.driver[net]
                 driver_master, driver_pins = new.instances[driver_name]
-                return any(repeats_leg(other, seen) for other_pin, other in driver_pins.items()
+                return any(repeats_leg(other, seen, other_legs) for other_pin, other in driver_pins.items()
                            if other_pin in cells[driver_master]["inputs"])
 
             for input_pin in old.cells[master]["inputs"]:
                 if input_pin not in pins:
                     continue
+                other_legs = set()
+                for other_pin in old.cells[master]["inputs"]:
+                    if other_pin in pins and other_pin != input_pin:
+                        value = old_values.get(pins[other_pin], -1)
+                        other_legs |= {value, value ^ mask}
                 for value, nets in candidates.items():
                     if value == old_values.get(pins[input_pin]):
                         continue
@@ -527,81 +526,18 @@ def main():
                         continue
                     for candidate in nets:
                         size = cone_size(candidate, set())
-                        key = (repeats_leg(candidate, set()), size, -depth, cell, input_pin)
+                        key = (repeats_leg(candidate, set(), other_legs), size, -depth, cell, input_pin)
                         if best is None or key < best[0]:
                             best = (key, cell, input_pin, candidate)
         return best
 
-    # the cell that drives a changed input can often keep every leg but one: the other legs are held at the values
-    # that pass the free one, the same nets of the new netlist are held alike, and what the new input then computes
-    # goes to the free leg. the enables of the routed logic stay out of the new cone that way
-    def passing(master, free_pin):
-        cell = cells[master]
-        others = sorted(pin for pin in cell["inputs"] if pin != free_pin)
-        output = next(iter(cell["code"]))
-        for bits in range(1 << len(others)):
-            scope = {"ZERO": 0, "ONE": 1}
-            scope.update({pin: (bits >> index) & 1 for index, pin in enumerate(others)})
-            results = []
-            for value in (0, 1):
-                scope[free_pin] = value
-                results.append(eval(cell["code"][output], {}, scope) & 1)
-            if results == [0, 1]:
-                return {pin: (bits >> index) & 1 for index, pin in enumerate(others)}
-        return None
-
-    def cofactor_point(name, pin):
-        start = old.instances[name][1][pin]
-        cell = comb_driver(old, start)
-        if cell is None:
-            return None
-        master, pins = old.instances[cell]
-        new_net = new.instances[name][1][pin]
-        target = new_values[new_net]
-        options = []
-        for free_pin in sorted(cells[master]["inputs"]):
-            if free_pin not in pins:
-                continue
-            held = passing(master, free_pin)
-            if held is None:
-                continue
-            forced = {}
-            for other_pin, level in held.items():
-                value = old_values.get(pins[other_pin])
-                for net, other in new_values.items():
-                    if other == value:
-                        forced[net] = mask if level else 0
-                    elif other == value ^ mask:
-                        forced[net] = 0 if level else mask
-            if new_net in forced:
-                continue
-            values = simulate(new, leaves, mask, forced)
-            scope = {"ZERO": 0, "ONE": mask}
-            for other_pin in cells[master]["inputs"]:
-                scope[other_pin] = old_values.get(pins.get(other_pin), 0)
-            scope[free_pin] = values[new_net]
-            output = next(out_pin for out_pin, out_net in pins.items() if out_net == start)
-            if eval(cells[master]["code"][output], {}, scope) & mask != target:
-                continue
-            context_values = context["values"]
-            context["values"] = values
-            size = cone_size(new_net, set(), values, forced)
-            context["values"] = context_values
-            options.append((size, free_pin, cell, forced, values))
-        if not options:
-            return None
-        return min(options, key=lambda option: (option[0], option[1]))
-
     # a rewired cell's output and everything it feeds up to the registers change function, so none of those nets
     # may stand in for new logic
+    # a rewire point whose net repeats another leg, such as the enable, is no gain over the whole input
     points = {}
     for name, pin in changed:
-        point = cofactor_point(name, pin) if arguments.rewire_depth else None
-        if point is not None:
-            size, free_pin, cell, forced, values = point
-            points[(name, pin)] = ((False, size), cell, free_pin, None, forced, values)
-        else:
-            points[(name, pin)] = rewire_point(name, pin) if arguments.rewire_depth else None
+        point = rewire_point(name, pin) if arguments.rewire_depth else None
+        points[(name, pin)] = point if point is not None and not point[0][0] else None
     stale = []
     for point in points.values():
         if point is None:
@@ -626,19 +562,9 @@ def main():
     for name, pin in changed:
         net = new.instances[name][1][pin]
         point = points[(name, pin)]
-        if point is not None and len(point) == 6:
-            _, cell, input_pin, _, forced, values = point
-            print(f"rewire: {name}/{pin} through {cell}/{input_pin}, the other legs held, {point[0][1]} new cells")
-            saved = dict(realized)
-            context.update(values=values, forced=forced)
-            reconnect.append({"instance": cell, "pin": input_pin, "net": realize(net, locations.get(cell))})
-            context.update(values=new_values, forced={})
-            realized.clear()
-            realized.update(saved)
-        elif point is not None:
+        if point is not None:
             _, cell, input_pin, candidate = point
-            print(f"rewire: {name}/{pin} through {cell}/{input_pin}, {point[0][1]} new cells"
-                  + (", repeating another leg of the cell" if point[0][0] else ""))
+            print(f"rewire: {name}/{pin} through {cell}/{input_pin}, {point[0][1]} new cells")
             reconnect.append({"instance": cell, "pin": input_pin, "net": realize(candidate, locations.get(cell))})
         else:
             reconnect.append({"instance": name, "pin": pin, "net": realize(net, locations.get(name))})

@@ -212,6 +212,48 @@ def release(arguments):
     return 0
 
 
+def read_guides(path):
+    blocks = {}
+    order = []
+    lines = Path(path).read_text().splitlines()
+    index = 0
+    while index < len(lines):
+        name = lines[index].strip()
+        if not name:
+            index += 1
+            continue
+        if index + 1 >= len(lines) or lines[index + 1].strip() != "(":
+            raise ValueError(f"{path} line {index + 2}: no guide block for {name}")
+        end = lines.index(")", index + 2)
+        blocks[name] = lines[index:end + 1]
+        order.append(name)
+        index = end + 1
+    return blocks, order
+
+
+def guides(arguments):
+    """The base layout's guides with those of the rerouted nets in their place."""
+    try:
+        base, order = read_guides(arguments.base)
+        routed, _ = read_guides(arguments.routed)
+    except ValueError as error:
+        print(f"guides: {error}", file=sys.stderr)
+        return 1
+    # a rerouted net without a new guide has lost every load and has no wires left
+    changed = Path(arguments.nets).read_text().split()
+    dropped = [name for name in changed if name not in routed and name in base]
+    order = [name for name in order if name not in dropped]
+    for name in changed:
+        if name in routed:
+            if name not in base:
+                order.append(name)
+            base[name] = routed[name]
+    Path(arguments.out).write_text("\n".join(line for name in order for line in base[name]) + "\n")
+    print(f"guides: {len(order)} nets, {sum(1 for name in changed if name in routed)} from the ECO's route, "
+          f"{len(dropped)} without wires")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -230,8 +272,13 @@ def main():
     third.add_argument("--report", required=True, help="the router's violation report")
     third.add_argument("--nets", required=True, help="the changed nets, extended in place")
     third.add_argument("--window", type=float, default=1.0, help="um around each violation")
+    fourth = commands.add_parser("guides", help="the base guides with the rerouted nets' guides in their place")
+    fourth.add_argument("base")
+    fourth.add_argument("--routed", required=True, help="guides of the routing session")
+    fourth.add_argument("--nets", required=True, help="the rerouted nets")
+    fourth.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    return {"hold": hold, "splice": splice, "release": release}[arguments.command](arguments)
+    return {"hold": hold, "splice": splice, "release": release, "guides": guides}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -32,8 +32,10 @@ keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
 # goals from the spare mapping, set before the first run: a metal-only change adds, removes, resizes and moves no
-# cell; the nets to route are the cone's 71 new nets (61 cells and 10 registers), the 17 routed nets that it reads,
-# at most 3 tie nets in each of the 16 clusters that it uses and 2 scan nets for each of the 10 registers
+# cell. The nets to route were bounded from the first mapping by its 71 new nets (61 cells and 10 registers), the 17
+# routed nets that it read, at most 3 tie nets in each of the 16 clusters that it used and 2 scan nets for each of the
+# 10 registers. The mapping taken at last has 82 new nets, 15 read and 15 clusters, which would give 162; the first
+# bound is kept
 [[goal]]
 figure = "cells_added"
 max = 0

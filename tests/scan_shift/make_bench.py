@@ -357,6 +357,8 @@ def main():
     parser.add_argument("--inject", metavar="NETLIST", help="write a copy with two scan inputs swapped and trace it")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spares", metavar="PREFIX", help="flops with this name prefix are spares, kept off the chains")
+    parser.add_argument("--chained-spares", metavar="FILE",
+                        help="spare flops that an ECO put to use and joined to the chains, one a line")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -364,6 +366,14 @@ def main():
     spares = set()
     if arguments.spares:
         spares = {name for name in netlist.cells if netlist.is_flop(name) and name.startswith(arguments.spares)}
+    if arguments.chained_spares:
+        with open(arguments.chained_spares) as listing:
+            chained = set(listing.read().split())
+        unknown = sorted(chained - spares)
+        if unknown:
+            print(f"FAIL: {unknown[0]} and {len(unknown) - 1} more in {arguments.chained_spares} are no spare flops")
+            return 1
+        spares -= chained
     flop_count = sum(1 for name in netlist.cells if netlist.is_flop(name)) - len(spares)
     print(f"netlist: {len(netlist.cells)} instances, {flop_count} scan flops, {len(spares)} spare flops")
 

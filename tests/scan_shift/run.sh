@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: tests/scan_shift/run.sh [--inject] [--seed N] [--netlist FILE] [--report LOG | --no-report] [--work DIR]
-#        [--spares PREFIX]
+#        [--spares PREFIX [--chained-spares FILE]]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -11,6 +11,7 @@ inject=0
 work_dir=
 seed=1
 spares=
+chained=
 while [ $# -gt 0 ]; do
     case $1 in
         --inject) inject=1 ;;
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
         --no-report) report= ;;
         --work) work_dir=$2; shift ;;
         --spares) spares=$2; shift ;;
+        --chained-spares) chained=$2; shift ;;
         *) echo "scan_shift: unknown option $1" >&2; exit 2 ;;
     esac
     shift
@@ -50,6 +52,9 @@ if [ -n "$report" ]; then
 fi
 if [ -n "$spares" ]; then
     arguments+=(--spares "$spares")
+fi
+if [ -n "$chained" ]; then
+    arguments+=(--chained-spares "$chained")
 fi
 simulated=$netlist
 if [ $inject = 1 ]; then

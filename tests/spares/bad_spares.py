@@ -281,6 +281,12 @@ def main():
         print(output)
         print("BAD_SPARES FAIL the unspoilt layout does not pass, so rejections would prove nothing")
         return 1
+    # a layout after an ECO already has spares in use, and the good case adds two
+    used_before = re.search(r", (\d+) used, ", last)
+    if not used_before:
+        print("BAD_SPARES FAIL the unspoilt layout's report gives no count of used spares")
+        return 1
+    used_after = int(used_before.group(1)) + 2
     if broken:
         for text in broken:
             print(f"recipe: {text}")
@@ -329,7 +335,7 @@ def main():
     last_line = lines[-1] if lines else ""
     reported = all(any(line.startswith(f"used {PREFIX}inv_{index}: ") for line in lines) for index in (0, 1))
     accepted = runs["used_buffer"].returncode == 0 and last_line.startswith("SPARE_CELLS PASS") \
-        and ", 2 used, " in last_line and reported
+        and f", {used_after} used, " in last_line and reported
     if accepted:
         print(f"used_buffer: accepted, {PREFIX}inv_0 and {PREFIX}inv_1 reported used")
     else:

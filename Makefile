@@ -75,8 +75,8 @@ flow: place
 # each stage waits on a stamp that holds the hash of its inputs' content and is rewritten only when that changes,
 # so that a fresh checkout with an old build folder redoes only the stages whose inputs differ
 STAMP_DIR = $(BUILD_DIR)/stamps
-STAMP = mkdir -p $(STAMP_DIR) && cat $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new && \
-    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+STAMP = mkdir -p $(STAMP_DIR) && cat $(sort $(filter-out FORCE,$^)) | sha256sum > $@.$$$$.new && \
+    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 LAYOUT_SETTINGS = flow/config.mk flow/read_libraries.tcl flow/read_constraints.tcl flow/checks.tcl \
     flow/rc_table.tcl tools/layout_stage.tcl tools/tools.mk
 ROUTED_SETTINGS = $(LAYOUT_SETTINGS) flow/scan_enable.tcl $(SDC_FILE)
@@ -89,8 +89,8 @@ export REPORTS_DIR
 platform: $(PLATFORM_TCL)
 
 $(STAMP_DIR)/platform: flow/platform.py flow/rc_table.tcl FORCE
-	mkdir -p $(STAMP_DIR) && (cat $(sort $(filter-out FORCE,$^)); echo "$(PLATFORM_ARGS)") | sha256sum > $@.new && \
-	    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	mkdir -p $(STAMP_DIR) && (cat $(sort $(filter-out FORCE,$^)); echo "$(PLATFORM_ARGS)") | sha256sum > $@.$$$$.new && \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(PLATFORM_TCL): $(STAMP_DIR)/platform
 	python3 flow/platform.py --out $(dir $@) $(PLATFORM_ARGS)

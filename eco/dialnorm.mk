@@ -37,8 +37,8 @@ dialnorm_synth: $(ECO_BUILD)/synth.v
 ECO_RTL = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
 
 $(ECO_STAMPS)/synth: $(ECO_BUILD)/design.json $(PLATFORM_TCL) $(SDC_FILE) tools/synth.tcl tools/tools.mk FORCE
-	mkdir -p $(ECO_STAMPS) && cat $(sort $(filter-out FORCE,$^)) $(ECO_RTL) | sha256sum > $@.new && \
-	    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	mkdir -p $(ECO_STAMPS) && cat $(sort $(filter-out FORCE,$^)) $(ECO_RTL) | sha256sum > $@.$$$$.new && \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
 	mkdir -p $(ECO_BUILD)/synth $(ECO_LOGS)

@@ -5,7 +5,7 @@ ifndef SPARE_BUILD
 $(error eco/dialnorm_hold.mk needs release 1.2's build: include it after flow/spares.mk)
 endif
 
-HOLD_BUILD = build/dialnorm_hold
+HOLD_BUILD ?= build/dialnorm_hold
 HOLD_TREE = $(HOLD_BUILD)/tree
 HOLD_RESULTS = $(HOLD_BUILD)/results
 HOLD_STAMPS = $(HOLD_BUILD)/stamps
@@ -30,8 +30,8 @@ $(HOLD_BUILD)/design.json: $(HOLD_STAMPS)/tree
 dialnorm_hold_synth: $(HOLD_BUILD)/synth.v
 
 $(HOLD_STAMPS)/synth: $(HOLD_BUILD)/design.json $(PLATFORM_TCL) $(SDC_FILE) tools/synth.tcl tools/tools.mk FORCE
-	mkdir -p $(HOLD_STAMPS) && cat $(sort $(filter-out FORCE,$^)) $(HOLD_RTL) | sha256sum > $@.new && \
-	    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	mkdir -p $(HOLD_STAMPS) && cat $(sort $(filter-out FORCE,$^)) $(HOLD_RTL) | sha256sum > $@.$$$$.new && \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(HOLD_BUILD)/synth.v: $(HOLD_STAMPS)/synth
 	mkdir -p $(HOLD_BUILD)/synth $(HOLD_LOGS)

@@ -22,7 +22,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 foreach corner $corners {
-    report_check_types -max_delay -min_delay -corner $corner -digits 1
+    report_check_types -max_delay -min_delay -max_slew -max_capacitance -corner $corner -digits 1
     report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1
 }

@@ -20,6 +20,9 @@ REACH_MAX_UM = 20.0
 PRICE_SCALE = 10.0
 GATE_UM = 15.0
 CONE_DELAY_PS = 100
+BUFFER_MASTER = "BUFx2_ASAP7_75t_R"
+BUFFER_STAR_UM = 150.0
+CLUSTER_PENALTY_UM = 16.0
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_\d+_low_\d+$")
 UNIT_GATE = re.compile(r"^u_gate_(.+?)(?:\.u_gate)?\.u_icg$")
@@ -508,26 +511,60 @@ def main():
     print(f"spare mapping: variant {min(tried)[2]} of {len(results)} taken, masters left out: "
           f"{', '.join(variants[min(tried)[2]]) or 'none'}")
 
+    # a new net whose loads lie far apart gets a spare buffer in their middle, since an x1 spare cannot drive it within
+    # the slew limit: at SS x1 spares gave 0.38 and 0.40 ns into stars of 172 and 178 um against the limit of 0.32 ns
+    used = set(choice)
+    buffer_pool = [name for name in spares.get(BUFFER_MASTER, []) if name not in used]
+    buffered = {}
+    for net in sorted(loads, key=lambda name: str(net_names[name])):
+        driver = drivers[net]
+        if driver[0] != "cell":
+            continue
+        start = place_of(driver)
+        points = [place_of(endpoint) for endpoint in loads[net]]
+        star = sum(manhattan(start, point) for point in points)
+        if star <= BUFFER_STAR_UM or len(points) < 2:
+            continue
+        if not buffer_pool:
+            raise SystemExit(f"spare_eco: no free {BUFFER_MASTER} is left for net {net_names[net]}")
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        # a buffer in a cluster that the cone already uses leaves one more tie net as it is
+        clusters = {SPARE.match(name).group(1) for name in used}
+        spare = min(buffer_pool, key=lambda name: (manhattan(places[name], middle)
+                                                   + (0 if SPARE.match(name).group(1) in clusters else CLUSTER_PENALTY_UM),
+                                                   name))
+        used.add(spare)
+        buffer_pool.remove(spare)
+        buffered[net] = (spare, {"new": f"{arguments.prefix}_{spare}_out"}, star)
+
+    def load_net(net):
+        return buffered[net][1] if net in buffered else net_names[net]
+
     # connections for the layout stage: every pin of a used spare and every changed register input
     connections = []
     flops = []
     for number, variable in enumerate(variables):
         spare = choice[number]
+        cell = cells[variable["master"]]
         for pin, net in variable["pins"].items():
             if isinstance(variable["kind"], tuple) and pin == "QN":
                 ports = [port for port, index in best["qn_inputs"].items() if f"q{index}" == net]
                 if not ports or ports[0] not in net_names:
                     continue
-                net = ports[0]
-            else:
-                net = source_of(net)
-            connections.append({"instance": spare, "pin": pin, "net": net_names[net]})
+                connections.append({"instance": spare, "pin": pin, "net": net_names[ports[0]]})
+                continue
+            net = source_of(net)
+            is_load = pin in cell["inputs"]
+            connections.append({"instance": spare, "pin": pin, "net": load_net(net) if is_load else net_names[net]})
         if isinstance(variable["kind"], tuple):
             flops.append({"spare": spare, "register": variable["name"], "gate": variable["kind"][1]})
     for port, role in outputs.items():
         if "reconnect" in role:
             item = patch["reconnect"][role["reconnect"]]
-            connections.append({"instance": item["instance"], "pin": item["pin"], "net": net_names[source_of(port)]})
+            connections.append({"instance": item["instance"], "pin": item["pin"], "net": load_net(source_of(port))})
+    for net, (spare, output, _) in buffered.items():
+        connections.append({"instance": spare, "pin": "A", "net": net_names[net]})
+        connections.append({"instance": spare, "pin": "Y", "net": output})
     Path(arguments.out).write_text(tcl({"connections": connections, "flops": flops})[1:-1] + "\n")
 
     # the record: cells by kind against the free spares near the cone, flops on their gate, longest nets
@@ -565,7 +602,14 @@ def main():
                "   * - Length (um)", "     - Driver", "     - Load"]
     for length, _, driver, endpoint in lengths[:max(12, len(over))]:
         report += [f"   * - {length:.1f}", f"     - ``{describe(driver)}``", f"     - ``{describe(endpoint)}``"]
-    report += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Register", "     - Spare", "     - Clock gate"]
+    report += ["", f"{len(buffered)} nets with loads more than {BUFFER_STAR_UM:.0f} um of wire apart (x plus y from the "
+               "driver to each load) drive them through a spare buffer.", ""]
+    if buffered:
+        report += [".. list-table::", "   :header-rows: 1", "", "   * - Net", "     - Loads (um)", "     - Buffer"]
+        for net, (spare, _, star) in buffered.items():
+            report += [f"   * - ``{net_names[net]['new']}``", f"     - {star:.0f}", f"     - ``{spare}``"]
+        report.append("")
+    report += [".. list-table::", "   :header-rows: 1", "", "   * - Register", "     - Spare", "     - Clock gate"]
     for flop in flops:
         report += [f"   * - ``{flop['register']}``", f"     - ``{flop['spare']}``", f"     - ``{flop['gate']}``"]
     Path(arguments.report).write_text("\n".join(report) + "\n")
@@ -574,6 +618,7 @@ def main():
         print(f"spare mapping: {label}: {count} needed, {free} free, {close} within {REACH_MAX_UM:.0f} um")
     print(f"spare mapping: longest connection {longest:.1f} um, {len(over)} of {len(lengths)} over "
           f"{REACH_MAX_UM:.0f} um")
+    print(f"spare mapping: {len(buffered)} nets buffered")
     print("spare mapping: " + ("fits the reach bound" if not over else "does not fit the reach bound"))
     return 0
 

@@ -59,6 +59,26 @@ audio_decoder_dialnorm,setup_slack_ns,0.036627
 audio_decoder_dialnorm,synth_cells,41241
 audio_decoder_dialnorm,timed_endpoints,36976
 audio_decoder_dialnorm,wire_length_um,273845
+audio_decoder_dialnorm_hold,bench_allocation_lanes,2
+audio_decoder_dialnorm_hold,bench_block_cycles,1056
+audio_decoder_dialnorm_hold,bench_busy_end_ns,114823
+audio_decoder_dialnorm_hold,bench_busy_start_ns,2174
+audio_decoder_dialnorm_hold,bench_idle_end_ns,138156
+audio_decoder_dialnorm_hold,bench_idle_start_ns,118157
+audio_decoder_dialnorm_hold,cell_area_um2,7081.78
+audio_decoder_dialnorm_hold,core_area_um2,27425.3
+audio_decoder_dialnorm_hold,die_area_um2,28868.4
+audio_decoder_dialnorm_hold,excepted_endpoints,216
+audio_decoder_dialnorm_hold,exceptions,26
+audio_decoder_dialnorm_hold,hold_slack_ns,0.004298
+audio_decoder_dialnorm_hold,lane_block_cycles,2112
+audio_decoder_dialnorm_hold,max_delays_ns,8.666
+audio_decoder_dialnorm_hold,period_ns,1.111
+audio_decoder_dialnorm_hold,power_mw,45.82
+audio_decoder_dialnorm_hold,setup_slack_ns,0.052056
+audio_decoder_dialnorm_hold,synth_cells,41271
+audio_decoder_dialnorm_hold,timed_endpoints,37016
+audio_decoder_dialnorm_hold,wire_length_um,270503
 audio_decoder_spares,bench_allocation_lanes,2
 audio_decoder_spares,bench_block_cycles,1056
 audio_decoder_spares,bench_busy_end_ns,114823

@@ -47,8 +47,11 @@ dialnorm_hold_function: $(HOLD_BUILD)/design.json
 SPARE_PLATFORM = $(SPARE_BUILD)/platform/platform.tcl
 
 
+# release 1.2's routed layout, which its own rule builds and keeps up to date
+$(SPARE_BUILD)/results/6_final.def $(SPARE_BUILD)/results/6_final.v $(SPARE_BUILD)/results/6_final.odb: spares ;
+
 $(HOLD_STAMPS)/patch: $(HOLD_BUILD)/synth.v $(SPARE_BUILD)/results/6_final.def scripts/eco_patch.py scripts/spare_eco.py \
-        tools/cone_synth.tcl FORCE | spares
+        tools/cone_synth.tcl FORCE
 	$(HOLD_STAMP)
 
 $(HOLD_BUILD)/spare_patch.tcl: $(HOLD_STAMPS)/patch
@@ -103,7 +106,7 @@ $(HOLD_RESULTS)/6_final.odb: $(HOLD_RESULTS)/eco_spliced.def flow/eco_final.tcl
 .PHONY: dialnorm_hold dialnorm_hold_signoff dialnorm_hold_signoff_run dialnorm_hold_release dialnorm_hold_targets
 .PHONY: dialnorm_hold_slvt_share dialnorm_hold_clock_skew dialnorm_hold_rc_correlation dialnorm_hold_stage_margins
 .PHONY: dialnorm_hold_idle_power dialnorm_hold_scan_shift dialnorm_hold_four_state dialnorm_hold_clock_gates
-.PHONY: dialnorm_hold_spare_cells dialnorm_hold_spare_map views_1_3 views_1_3_check
+.PHONY: dialnorm_hold_spare_cells dialnorm_hold_spare_map dialnorm_hold_image views_1_3 views_1_3_check
 
 # the routed layout of release 1.3, its GDS and its picture
 dialnorm_hold: $(HOLD_BUILD)/final.gds $(HOLD_BUILD)/final.png
@@ -190,3 +193,8 @@ dialnorm_hold_spare_cells: $(HOLD_RESULTS)/6_final.odb
 # the cluster table of the integration notes, with the spares that release 1.3 uses
 dialnorm_hold_spare_map: $(HOLD_RESULTS)/6_final.odb
 	python3 scripts/spare_cells.py --platform $(SPARE_PLATFORM) $(HOLD_RESULTS)/6_final.def --map doc/spare_map.rst
+
+# the routed picture of release 1.3, every cluster framed and those whose spares are in use in red
+dialnorm_hold_image: $(HOLD_BUILD)/final.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spare_image.py -rd image=$(HOLD_BUILD)/final.png \
+	    -rd def_file=$(HOLD_RESULTS)/6_final.def -rd used_file=$(HOLD_BUILD)/spare_patch.tcl -rd out_file=$(HOLD_BUILD)/spares.png

@@ -47,8 +47,11 @@ dialnorm_hold_function: $(HOLD_BUILD)/design.json
 SPARE_PLATFORM = $(SPARE_BUILD)/platform/platform.tcl
 
 
-# release 1.2's routed layout, which its own rule builds and keeps up to date
+# release 1.2's routed layout, which its own rule builds and keeps up to date; the build of release 1.2 itself, which
+# reads this file too, has its own rules for these files
+ifneq ($(BUILD_DIR),$(SPARE_BUILD))
 $(SPARE_BUILD)/results/6_final.def $(SPARE_BUILD)/results/6_final.v $(SPARE_BUILD)/results/6_final.odb: spares ;
+endif
 
 $(HOLD_STAMPS)/patch: $(HOLD_BUILD)/synth.v $(SPARE_BUILD)/results/6_final.def scripts/eco_patch.py scripts/spare_eco.py \
         tools/cone_synth.tcl FORCE

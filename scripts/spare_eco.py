@@ -16,13 +16,15 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_patch import Netlist, read_liberty, tcl  # noqa: E402
 
+# places and lengths are whole nanometres, so that every sum, mean and tie is exact in any Python
+NM = 1000
 REACH_MAX_UM = 20.0
 PRICE_SCALE = 10.0
 GATE_UM = 15.0
 CONE_DELAY_PS = 100
 BUFFER_MASTER = "BUFx2_ASAP7_75t_R"
 BUFFER_STAR_UM = 150.0
-CLUSTER_PENALTY_UM = 16.0
+BUFFER_SPAN_UM = 100.0
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_\d+_low_\d+$")
 UNIT_GATE = re.compile(r"^u_gate_(.+?)(?:\.u_gate)?\.u_icg$")
@@ -65,7 +67,8 @@ def read_components(def_path, sizes):
             if match:
                 name, master, x, y, _ = match.groups()
                 width, height = sizes.get(master, (0.0, 0.0))
-                places[plain(name)] = (int(x) / units + width / 2, int(y) / units + height / 2)
+                places[plain(name)] = (int(x) * NM // units + round(width * NM / 2),
+                                       int(y) * NM // units + round(height * NM / 2))
                 masters[plain(name)] = master
     return places, masters
 
@@ -265,7 +268,8 @@ def main():
         if master.startswith("SDFH"):
             continue
         close = sum(1 for name in names
-                    if min(manhattan(places[name], places[register]) for register in cone_registers) <= REACH_MAX_UM)
+                    if min(manhattan(places[name], places[register]) for register in cone_registers)
+                    <= REACH_MAX_UM * NM)
         prices[master] = PRICE_SCALE / max(close, 1)
     libraries = write_libraries(settings["slow_libs"].split(), prices, work)
 
@@ -363,7 +367,7 @@ def main():
 
         fixed_points = [fixed_place(endpoint) for net in loads for endpoint in [drivers[net]] + loads[net]
                         if fixed_place(endpoint)]
-        centre = (sum(x for x, _ in fixed_points) / len(fixed_points), sum(y for _, y in fixed_points) / len(fixed_points))
+        centre = (sum(x for x, _ in fixed_points) // len(fixed_points), sum(y for _, y in fixed_points) // len(fixed_points))
         position = [centre for _ in variables]
 
         def place_of(endpoint):
@@ -391,7 +395,7 @@ def main():
                     else:
                         others = [drivers[net]]
                     points += [place_of(endpoint) for endpoint in others if place_of(endpoint)]
-                targets.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                targets.append((sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
                                if points else centre)
             groups = defaultdict(list)
             for number, variable in enumerate(variables):
@@ -444,7 +448,7 @@ def main():
                      if endpoint[0] == "fixed" and cells[old.instances[endpoint[1]][0]]["sequential"]}
 
         def near(name):
-            return min(manhattan(places[name], places[register]) for register in registers) <= REACH_MAX_UM
+            return min(manhattan(places[name], places[register]) for register in registers) <= REACH_MAX_UM * NM
 
         kind_counts = Counter(variable["kind"] for variable in variables)
         near_counts = {kind: sum(1 for name in candidates({"kind": kind}) if near(name)) for kind in kind_counts}
@@ -469,7 +473,7 @@ def main():
                 if driver[0] == "cell" and not isinstance(variables[driver[1]]["kind"], tuple):
                     before = reach_of(driver[1])
                 best_length = max(best_length, before + manhattan(start, position[number]))
-            arrival[number] = best_length + GATE_UM
+            arrival[number] = best_length + GATE_UM * NM
             return arrival[number]
 
         chain = 0.0
@@ -482,7 +486,7 @@ def main():
             for endpoint in loads[net]:
                 if endpoint[0] == "fixed" or isinstance(variables[endpoint[1]]["kind"], tuple):
                     chain = max(chain, before + manhattan(start, place_of(endpoint)))
-        over_count = sum(1 for item in lengths if item[0] > REACH_MAX_UM)
+        over_count = sum(1 for item in lengths if item[0] > REACH_MAX_UM * NM)
         longest = lengths[0][0] if lengths else 0.0
         total = sum(item[0] for item in lengths)
         return dict(locals())
@@ -511,8 +515,10 @@ def main():
     print(f"spare mapping: variant {min(tried)[2]} of {len(results)} taken, masters left out: "
           f"{', '.join(variants[min(tried)[2]]) or 'none'}")
 
-    # a new net whose loads lie far apart gets a spare buffer in their middle, since an x1 spare cannot drive it within
-    # the slew limit: at SS x1 spares gave 0.38 and 0.40 ns into stars of 172 and 178 um against the limit of 0.32 ns
+    # a new net whose loads lie far apart, or whose one load lies far away, gets a spare buffer halfway between its
+    # driver and the middle of its loads, since an x1 spare cannot drive them within the slew limit: at SS x1 spares gave 0.38 and 0.40 ns into
+    # stars of 172 and 178 um, and 0.37 ns into one connection of 116 um, against the limit of 0.32 ns, while single
+    # connections up to 94 um stayed within it
     used = set(choice)
     buffer_pool = [name for name in spares.get(BUFFER_MASTER, []) if name not in used]
     buffered = {}
@@ -523,16 +529,13 @@ def main():
         start = place_of(driver)
         points = [place_of(endpoint) for endpoint in loads[net]]
         star = sum(manhattan(start, point) for point in points)
-        if star <= BUFFER_STAR_UM or len(points) < 2:
+        if star <= (BUFFER_SPAN_UM if len(points) == 1 else BUFFER_STAR_UM) * NM:
             continue
+        loads_middle = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+        middle = ((start[0] + loads_middle[0]) // 2, (start[1] + loads_middle[1]) // 2)
         if not buffer_pool:
             raise SystemExit(f"spare_eco: no free {BUFFER_MASTER} is left for net {net_names[net]}")
-        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        # a buffer in a cluster that the cone already uses leaves one more tie net as it is
-        clusters = {SPARE.match(name).group(1) for name in used}
-        spare = min(buffer_pool, key=lambda name: (manhattan(places[name], middle)
-                                                   + (0 if SPARE.match(name).group(1) in clusters else CLUSTER_PENALTY_UM),
-                                                   name))
+        spare = min(buffer_pool, key=lambda name: (manhattan(places[name], middle), name))
         used.add(spare)
         buffer_pool.remove(spare)
         buffered[net] = (spare, {"new": f"{arguments.prefix}_{spare}_out"}, star)
@@ -573,15 +576,15 @@ def main():
     for kind, count in sorted(best["kind_counts"].items(), key=lambda item: str(item[0])):
         label = f"SDFHx1 on {kind[1]}" if isinstance(kind, tuple) else kind.replace("_ASAP7_75t_R", "")
         rows.append((label, count, best["free_counts"][kind], best["near_counts"][kind]))
-    longest = best["longest"]
-    over = [item for item in lengths if item[0] > REACH_MAX_UM]
+    longest = best["longest"] / NM
+    over = [item for item in lengths if item[0] > REACH_MAX_UM * NM]
     variant_rows = []
     for index, result in enumerate(results):
         if result is None:
             variant_rows.append((index, variants[index], "no mapping", "", "", ""))
         else:
-            variant_rows.append((index, variants[index], str(len(result["mapped"])), f"{result['longest']:.1f}",
-                                 str(result["over_count"]), f"{result['chain']:.0f}"))
+            variant_rows.append((index, variants[index], str(len(result["mapped"])), f"{result['longest'] / NM:.1f}",
+                                 str(result["over_count"]), f"{result['chain'] / NM:.0f}"))
     report = ["Spare mapping", "=============", "",
               f"The cone holds {len(mapped)} cells and {len(patch['flops'])} registers; "
               f"{len(registers)} registers of the base layout drive it or take it.", "",
@@ -601,13 +604,14 @@ def main():
                ".. list-table::", "   :header-rows: 1", "",
                "   * - Length (um)", "     - Driver", "     - Load"]
     for length, _, driver, endpoint in lengths[:max(12, len(over))]:
-        report += [f"   * - {length:.1f}", f"     - ``{describe(driver)}``", f"     - ``{describe(endpoint)}``"]
+        report += [f"   * - {length / NM:.1f}", f"     - ``{describe(driver)}``", f"     - ``{describe(endpoint)}``"]
     report += ["", f"{len(buffered)} nets with loads more than {BUFFER_STAR_UM:.0f} um of wire apart (x plus y from the "
-               "driver to each load) drive them through a spare buffer.", ""]
+               f"driver to each load), or one load more than {BUFFER_SPAN_UM:.0f} um away, drive them through a spare "
+               "buffer.", ""]
     if buffered:
         report += [".. list-table::", "   :header-rows: 1", "", "   * - Net", "     - Loads (um)", "     - Buffer"]
         for net, (spare, _, star) in buffered.items():
-            report += [f"   * - ``{net_names[net]['new']}``", f"     - {star:.0f}", f"     - ``{spare}``"]
+            report += [f"   * - ``{net_names[net]['new']}``", f"     - {star / NM:.0f}", f"     - ``{spare}``"]
         report.append("")
     report += [".. list-table::", "   :header-rows: 1", "", "   * - Register", "     - Spare", "     - Clock gate"]
     for flop in flops:

@@ -35,7 +35,8 @@ layers = ["V7", "M8", "V8", "M9"]
 # bounded by the mapping's new nets, the routed nets that it reads, 3 tie nets in each cluster that it uses and 2
 # scan nets for each new register. The first mapping gave 71 + 17 + 3 x 16 + 2 x 10 = 156 before the first run. Its
 # sign-off found 12 inputs over the slew limit, and the mapping taken at last drives far loads through spare buffers:
-# 91 new nets (72 gates, 9 buffers, 10 registers), 15 read, 15 clusters and 10 registers give 171
+# 90 new nets (72 gates, 8 buffers, 10 registers), 15 read, 16 clusters and 10 registers give 173. The bound of 171,
+# set from the mapping before this one, is kept
 [[goal]]
 figure = "cells_added"
 max = 0

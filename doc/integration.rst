@@ -18,6 +18,10 @@ later metal-only fixes. The section Release 1.2 below lists what differs in its 
 Release 2.0 is release 1.1 at a core clock of 1 GHz, laid out again in the same outline and pins. The section Release
 2.0 below lists what differs in its views and constraints.
 
+Release 1.3 is release 1.2 with one functional change, made in metal from its spare cells: a frame whose ``dialnorm``
+is the reserved code 0 reports the last nonzero code of its service (``doc/interface.rst``). It is the hand-off at
+900 MHz. The section Release 1.3 below lists what differs in its views from release 1.2.
+
 Views
 -----
 
@@ -638,6 +642,63 @@ The spare map, ``doc/spare_map.rst``, lists each cluster with the centre of its 
 spare flip-flop. It is written by ``make spare_map`` (``scripts/spare_cells.py --map``) from the routed DEF. A
 metal-only fix takes only spare flip-flops whose gate is that of the unit that the fixed register belongs to, and
 gates within 20 um of the registers that it connects.
+
+Release 1.3, held dialnorm code
+-------------------------------
+
+Release 1.3 is a metal-only ECO on the routed layout of release 1.2 (``doc/specification.rst``, Held dialnorm code,
+and ``runs/eco_dialnorm_hold.rst``). Every cell stands where it stood in release 1.2, with the same master, and the
+masks below M1's vias and above M7 are those of release 1.2. ``make views_1_3`` writes its views into
+``build/dialnorm_hold/views`` and ``make views_1_3_check`` checks them as for the other releases. The top sees the
+following differences from release 1.2, measured between the views of the release 1.2 run and those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.2
+   * - layout
+     - the same 47,534 placed cells and fill in the same places; 90 spares are in use (72 gates, 8 buffers and 10
+       flip-flops), and 160 nets are routed again on M2 to M7
+   * - abstract
+     - the same pins, pin shapes, obstructions and size, with the two supply pins ``VDD`` and ``VSS`` written ahead of
+       the signal pins instead of after them, since the layout was read back from a DEF; every pin block is the same
+       text
+   * - netlist
+     - the same ports and cell names; the spare cells in use are connected, and the 10 new registers are the spare
+       flip-flops that the record lists (``spare_<cluster>_flop_<index>``)
+   * - parasitics
+     - new for the 160 rerouted nets and their neighbours
+   * - constraints
+     - the same port delays and bounds at the same period; the reference pins, the registers nearest the mean clock
+       arrivals, are other registers
+   * - timing models
+     - the same ports and kinds of arcs at each corner, with release 1.3's own delays
+   * - scan
+     - the 10 spare flip-flops in use join chains 0 to 6 ahead of a register on their clock net: chain 0 holds 1,187
+       flip-flops, chain 1 1,188, chain 2 1,185, chain 3 1,184, chain 4 1,186, chain 5 1,184, chain 6 1,182 and chain
+       7 589, 8,885 in all, and chains 0, 2 and 7 return the complement of the data shifted in. The other 104 spare
+       flip-flops are on no chain
+
+.. list-table:: Figures of release 1.3 that the top reads, against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - mean ``core_clk`` arrival at the registers, SS, TT, FF
+     - 249.7, 183.6, 147.2 ps
+     - 249.9, 183.8, 147.3 ps
+   * - power in the workload window at TT, macros included
+     - 45.82 mW
+     - 45.82 mW
+
+The ``core_clk`` arrivals are taken as for release 1.2, spare flip-flops excluded by name, the 10 in use among them.
+The views check passes 78 of 78 items on the views of release 1.3.
+
+The spare map, ``doc/spare_map.rst``, now lists in its last column the spares that release 1.3 uses. The frame
+parser's clock gate keeps 3 free spare flip-flops, below the six that the specification asks of every gate, and the
+free spares of each kind reach every register within 54.4 um, against 20 um in release 1.2.
 
 Release 2.0, the 1 GHz grade
 ----------------------------

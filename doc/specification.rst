@@ -656,7 +656,15 @@ cells land far apart and each level costs a long wire. The master that runs shor
 and the cone synthesized again, up to six times, and the mapping with the shortest chain of wire from a register
 through the cone (gates counted as 15 um each) is taken. New registers are mapped onto free spare flip-flops on the
 frame parser's clock gate, and gates onto free spares of their master, each at the spare nearest the middle of its
-connections.
+connections, with places and lengths in whole nanometres so that the mapping does not depend on rounding. An x1 spare
+cannot drive far loads within the slew limit of 0.32 ns at SS (0.37 to 0.40 ns were seen into 116 to 178 um of wire),
+so a new net whose loads lie more than 150 um apart (x plus y from the driver to each load), or whose one load lies
+more than 100 um away, drives them through a spare ``BUFx2`` halfway between the driver and the middle of its loads.
+
+This cone does not fit the reach bound of the steps above. Only one of the frame parser's 13 spare flip-flops lies
+within 20 um of the registers that the cone reads and writes, and the mapping's longest connections run 116 um. Timing
+closes all the same, because every path through the new logic starts at a register of the parser with most of the
+period left, while the bound was derived for a fix that ends in the parser's worst paths.
 
 The five status bits keep their routed next-state gate (an AO32 that takes the status strobe, ``final_frame_fields``,
 the field bit, the register's own output and its hold enable), and only the field leg is rewired, to the new

@@ -416,8 +416,164 @@ tree. The records beside this file describe the runs that decided something.
      - 5.2%
      - release_1_2.rst
 
-The ECO runs start from the routed database of release 1.0 and do not place or route anything else, so they have no
-overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
+   * - hold 1, area cone, inputs reconnected whole
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - -213.9
+     - -4417.0
+     - +8.1
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 2, scarcity prices
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - -222.0
+     - -4876.2
+     - +8.3
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 3, one leg rewired
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - not timed (gate loops)
+     - 
+     - 
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 4, no reuse after a rewired gate
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - -297.9
+     - -8317.6
+     - +8.1
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 5, held codes on the frame fields
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - -556.9
+     - -8187.3
+     - +8.1
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 6, longest chain, violations released
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - -424.2
+     - -2749.9
+     - +8.1
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 7, repeated legs refused
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - -215.5
+     - -4031.0
+     - +8.4
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 8, cones near their unit
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - -235.4
+     - -2115.6
+     - +8.1
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 9, cone mapped for delay
+     - before 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - +42.4 (equivalence failed)
+     - 0
+     - +8.2
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 10, status field kept as a net
+     - 215c2a3
+     - ECO from release 1.2's routed layout to the read-back layout
+     - +42.4 (12 slew misses at sign-off)
+     - 0
+     - +8.2
+     -
+     - 0
+     - 7,081.8
+     - 
+     - eco_dialnorm_hold.rst
+   * - hold 11, spare buffers on far loads
+     - 8c11be0
+     - ECO from release 1.2's routed layout to the read-back layout, whole sign-off, targets
+     - +42.4 (+52.1 sign-off)
+     - 0
+     - +8.1 (+4.3 sign-off, FF)
+     -
+     - 0
+     - 7,081.8
+     - 5.0%
+     - eco_dialnorm_hold.rst
+   * - hold 12, whole nanometres
+     - before the release
+     - ECO from release 1.2's routed layout to the read-back layout
+     - +42.4 (slew miss in the flow)
+     - 0
+     - +8.2
+     -
+     - 0
+     - 7,081.8
+     -
+     - eco_dialnorm_hold.rst
+   * - hold 13, buffers on single long connections
+     - 470f4aa
+     - ECO from release 1.2's routed layout to the read-back layout
+     - +42.4
+     - 0
+     - +8.2
+     -
+     - 0
+     - 7,081.8
+     -
+     - eco_dialnorm_hold.rst
+   * - release 1.3
+     - 470f4aa, fresh clone
+     - five layouts, releases 1.0, 1.1, 1.2 and 2.0 to their checksums, release bars and targets of 1.3 and 2.0,
+       spare check, views
+     - +42.4 (+52.1 sign-off)
+     - 0
+     - +8.2 (+4.1 sign-off, FF)
+     -
+     - 0
+     - 7,081.8
+     - 5.2%
+     - release_1_3.rst
+
+The ECO runs start from the routed database of release 1.0 (hold runs: release 1.2) and do not place or route anything
+else, so they have no overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
 after the clock tree, and the standard-cell area without the 8,673 um2 of macros. The wire delay error is the median
 over the 500 worst setup paths of the global-route estimate with the table that the run was built with, measured in the
 layout tool. Up to final 2 the measurement routed the placement again, and from base 3 on it reads the flow's own
@@ -434,5 +590,6 @@ the flow sees them), ``closure.rst`` (the closing layout, its worst paths and th
 release build from a fresh clone), ``eco_dialnorm.rst`` (the functional ECO of release 1.1) and ``release_1_1.rst``
 (the build of release 1.1 from a fresh clone), ``grade_1ghz.rst`` (the attempts that closed the 1 GHz grade of
 release 2.0), ``release_2_0.rst`` (the build of release 2.0 from a fresh clone), ``spare_cells.rst`` (the spare
-clusters of release 1.2 and the rule for their clock gates) and ``release_1_2.rst`` (the build of release 1.2 from a
-fresh clone).
+clusters of release 1.2 and the rule for their clock gates), ``release_1_2.rst`` (the build of release 1.2 from a
+fresh clone), ``eco_dialnorm_hold.rst`` (the metal-only ECO of release 1.3 from the spares) and ``release_1_3.rst``
+(the build of release 1.3 from a fresh clone).

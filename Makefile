@@ -2,7 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-include flow/config.mk
+# the flow's settings; the square-slot derivative names its own (flow/square.mk)
+FLOW_CONFIG ?= flow/config.mk
+include $(FLOW_CONFIG)
 include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
@@ -23,6 +25,7 @@ export PLATFORM_TCL SDC_FILE RESULTS_DIR FLOW_HOME
 # the constraints, PLATFORM_ARGS its production platform, and PIN_PLACEMENT_DEF, when set, the floorplan whose pins the
 # grade copies
 SIGNOFF_CONFIG ?= signoff/audio_decoder.toml
+FLOORPLAN_CHECK_ARGS ?=
 DESIGN_JSON ?= design.json
 PLATFORM_ARGS ?=
 LAYOUT_VIEWS ?= views_1_0
@@ -77,7 +80,7 @@ flow: place
 STAMP_DIR = $(BUILD_DIR)/stamps
 STAMP = mkdir -p $(STAMP_DIR) && cat $(sort $(filter-out FORCE,$^)) | sha256sum > $@.$$$$.new && \
     if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
-LAYOUT_SETTINGS = flow/config.mk flow/read_libraries.tcl flow/read_constraints.tcl flow/checks.tcl \
+LAYOUT_SETTINGS = $(FLOW_CONFIG) flow/read_libraries.tcl flow/read_constraints.tcl flow/checks.tcl \
     flow/rc_table.tcl tools/layout_stage.tcl tools/tools.mk
 ROUTED_SETTINGS = $(LAYOUT_SETTINGS) flow/scan_enable.tcl $(SDC_FILE)
 REPORTS_DIR = $(BUILD_DIR)/reports
@@ -109,13 +112,17 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth
 # floorplan, macros, scan flops, pins, taps and power grid
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-$(STAMP_DIR)/floorplan: $(BUILD_DIR)/synth.v $(PLATFORM_TCL) flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
-        flow/pins.tcl flow/power_grid.tcl $(LAYOUT_SETTINGS) $(SDC_FILE) $(PIN_PLACEMENT_DEF) FORCE
+# the floorplan's script and every script that it reads; the square-slot derivative has its own
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_SCRIPTS ?= flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/power_grid.tcl
+
+$(STAMP_DIR)/floorplan: $(BUILD_DIR)/synth.v $(PLATFORM_TCL) $(FLOORPLAN_SCRIPTS) $(LAYOUT_SETTINGS) $(SDC_FILE) \
+        $(PIN_PLACEMENT_DEF) FORCE
 	$(STAMP)
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
-	NETLIST=$(BUILD_DIR)/synth.v THREADS=$(PNR_THREADS) $(call RUN_LAYOUT,flow/floorplan.tcl) 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+	NETLIST=$(BUILD_DIR)/synth.v THREADS=$(PNR_THREADS) $(call RUN_LAYOUT,$(FLOORPLAN_SCRIPT)) 2>&1 | tee $(LOG_DIR)/2_floorplan.log
 
 # global placement, scan chains, repair and detailed placement
 place: $(RESULTS_DIR)/3_place.odb
@@ -244,7 +251,8 @@ idle_power: $(RESULTS_DIR)/6_final.odb
 
 # floorplan and scan targets, then the checks of the flow and of the floorplan on spoilt inputs
 check: $(RESULTS_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py $(RESULTS_DIR)/3_place.def --platform $(PLATFORM_TCL) $(SPARE_CHECK_OPTIONS)
+	python3 scripts/check_floorplan.py $(RESULTS_DIR)/3_place.def --platform $(PLATFORM_TCL) $(SPARE_CHECK_OPTIONS) \
+	    $(FLOORPLAN_CHECK_ARGS)
 	python3 tests/floorplan/bad_macro.py $(BUILD_DIR) $(SPARE_CHECK_OPTIONS)
 	python3 tests/flow/bad_inputs.py $(BUILD_DIR)
 
@@ -275,3 +283,4 @@ include flow/spares.mk
 release_checksums: $(BUILD_DIR)/final.gds $(ECO_BUILD)/final.gds grade_1ghz spares
 	sha256sum --strict --check runs/release_checksums.sha256
 include eco/dialnorm_hold.mk
+include flow/square.mk

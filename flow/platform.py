@@ -37,7 +37,10 @@ DESIGN_BARRED = [r"DFFHQx4", r"DFFLQ.*", r"DHL.*", r"DLL.*"]
 SLVT_BARRED = [r"DFF.*", r"SDF.*", r"ICG.*", r"DHL.*", r"DLL.*", r"TIEHI.*", r"TIELO.*", r"TAPCELL.*", r"FILLER.*",
                r"DECAP.*", r"HB\d.*"]
 
-MACROS = ["fakeram7_2048x39", "fakeram_256x128", "fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"]
+# the frame buffer's macro comes first: releases 1.x and 2.0 take the 2048-deep one, the square-slot derivative the
+# 256 x 256 one, which its memory list names
+FRAME_BUFFERS = ["fakeram7_2048x39", "fakeram7_256x256"]
+OTHER_MACROS = ["fakeram_256x128", "fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"]
 
 LIBRARY_GROUPS = [
     ("AO", "211120", True),
@@ -169,7 +172,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--rc-table", default=str(Path(__file__).resolve().parent / "rc_table.tcl"))
     parser.add_argument("--grade", default="release", choices=sorted(GRADES))
+    parser.add_argument("--frame-buffer", default=FRAME_BUFFERS[0], choices=FRAME_BUFFERS)
     arguments = parser.parse_args()
+    macros = [arguments.frame_buffer] + OTHER_MACROS
 
     kit = Path(arguments.kit)
     out = Path(arguments.out).resolve()
@@ -181,7 +186,7 @@ def main():
     for role, corner in CORNERS.items():
         libraries[role] = [liberty_file(kit, group, date, gz, vt, corner)
                            for vt in vts for group, date, gz in LIBRARY_GROUPS]
-    macro_libraries = [kit / "lib" / "NLDM" / f"{name}.lib" for name in MACROS]
+    macro_libraries = [kit / "lib" / "NLDM" / f"{name}.lib" for name in macros]
     missing = [path for paths in libraries.values() for path in paths if not path.exists()]
     missing += [path for path in macro_libraries if not path.exists()]
     if missing:
@@ -211,7 +216,7 @@ def main():
             sys.exit(f"platform: {cell} is not in the kit")
 
     cell_lefs = [kit / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in vts]
-    macro_lefs = [kit / "lef" / f"{name}.lef" for name in MACROS]
+    macro_lefs = [kit / "lef" / f"{name}.lef" for name in macros]
     gds = [kit / "gds" / f"asap7sc7p5t_28_{vt}_220121a.gds" for vt in vts]
 
     lines = [
@@ -231,7 +236,7 @@ def main():
     lines.append(f"set {first_role}_macro_libs {tcl_list(map(str, macro_libraries))}")
     for role in list(CORNERS)[1:]:
         copies = []
-        for path, name in zip(macro_libraries, MACROS):
+        for path, name in zip(macro_libraries, macros):
             copy = out / f"{name}_{role}.lib"
             text = path.read_text()
             copy.write_text(text.replace(f"library({name})", f"library({name}_{role})", 1))

@@ -1,0 +1,92 @@
+# release 3.0: the square-slot derivative. Release 1.3's sources (release 1.1's and 1.3's patches) with the
+# derivative's change go through the whole flow as a new base, in a build folder of their own, with the frame buffer
+# on the 256 x 256 macro, the square outline and its own floorplan, pins and spare set. Each target runs the
+# release's own rule in a second make with the derivative's folder and settings
+ifndef HOLD_BUILD
+$(error flow/square.mk needs the patches of release 1.3: include it after eco/dialnorm_hold.mk)
+endif
+
+SQUARE_BUILD ?= build/square
+SQUARE_TREE = $(SQUARE_BUILD)/tree
+SQUARE_STAMPS = $(SQUARE_BUILD)/stamps
+SQUARE_CONFIG = signoff/audio_decoder_square.toml
+SQUARE_LIMITS = signoff/audio_decoder_square.limits.toml
+SQUARE_PATCHES = $(HOLD_PATCHES) derivative/square.patch
+# release 1.3's rtl with the frame buffer's wrapper on the 256 x 256 macro
+SQUARE_RTL = $(addprefix $(SQUARE_TREE)/,$(subst rtl/sram_2048x39.sv,rtl/sram_256x256.sv,$(RTL_FILES)))
+
+# the derivative's flow settings, floorplan scripts and floorplan check
+SQUARE_FLOORPLAN = FLOW_CONFIG=flow/square/config.mk FLOORPLAN_SCRIPT=flow/square/floorplan.tcl \
+    FLOORPLAN_SCRIPTS="flow/square/floorplan.tcl flow/square/macros.tcl flow/scan_swap.tcl flow/square/pins.tcl flow/power_grid.tcl" \
+    FLOORPLAN_CHECK_ARGS="--plan square --config flow/square/config.mk --limits $(SQUARE_LIMITS)"
+
+SQUARE_MAKE = $(MAKE) --no-print-directory -f Makefile BUILD_DIR=$(SQUARE_BUILD) \
+    PLATFORM_ARGS="--frame-buffer fakeram7_256x256" RTL_FILES="$(SQUARE_RTL)" SIGNOFF_CONFIG=$(SQUARE_CONFIG) \
+    DESIGN_JSON=$(SQUARE_BUILD)/design.json LAYOUT_VIEWS=square_views $(SQUARE_FLOORPLAN)
+
+.PHONY: square square_tree square_design square_place square_check square_early square_ci square_function
+.PHONY: square_signoff square_signoff_run square_release square_targets square_four_state square_clock_gates
+.PHONY: square_reset_domains views_3_0 views_3_0_check
+
+# patched copy of the sources, and its design description
+square_tree: $(SQUARE_BUILD)/design.json
+
+$(SQUARE_STAMPS)/tree: $(SQUARE_PATCHES) scripts/eco_tree.py $(ECO_SOURCES) FORCE
+	mkdir -p $(SQUARE_STAMPS) && $(STAMP)
+
+$(SQUARE_BUILD)/design.json: $(SQUARE_STAMPS)/tree
+	python3 scripts/eco_tree.py $(SQUARE_PATCHES) --out $(SQUARE_TREE) --design $@
+
+square_design: $(SQUARE_BUILD)/design.json
+
+# the routed layout, its GDS and its picture
+square: square_design
+	$(SQUARE_MAKE) gds final_image
+
+square_place: square_design
+	$(SQUARE_MAKE) place
+
+square_check: square_design
+	$(SQUARE_MAKE) check
+
+square_early: square_design
+	$(SQUARE_MAKE) early
+
+# lock, design description, the testbench runs, coverage and the mutants of the derivative's sources
+square_function: square_design
+	signoff run $(SQUARE_CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(SQUARE_BUILD)/function
+
+# the whole sign-off of the derivative and every target that it does not measure, on its layout
+square_signoff: square_signoff_run square_targets
+
+square_signoff_run: square
+	$(SQUARE_MAKE) signoff_run
+
+# under the release bars, then the targets, which read the sign-off's parasitics; the second make runs serially
+square_release: square square_four_state square_clock_gates square_reset_domains
+	$(SQUARE_MAKE) -j1 -k signoff_run targets SIGNOFF_ARGS=--release
+
+square_targets: square square_four_state square_clock_gates square_reset_domains
+	$(SQUARE_MAKE) targets
+
+# reset, reset domain and clock gate checks on the derivative's rtl
+square_four_state: square_design
+	SIMULATE=$(SIMULATE) tests/four_state/run.sh --rtl $(SQUARE_TREE)/rtl --work $(CHECKS_DIR)/square_four_state
+
+square_clock_gates: square_design
+	BUILD_DIR=$(SQUARE_BUILD)/clock_gates SOURCE_DIR=$(SQUARE_TREE) tests/clock_gates/run.sh
+
+square_reset_domains: square_design
+	SOURCE_DIR=$(SQUARE_TREE) tests/reset_domains/run.sh
+
+# hand-off views of release 3.0, and their check
+views_3_0: square
+	$(SQUARE_MAKE) square_views
+
+views_3_0_check: square
+	$(SQUARE_MAKE) square_views_check
+
+# any other rule of the release on its own folder, such as square_synth or square_cts. No file's name may start with
+# square_, since this rule would take it for a target and call the derivative's make for it
+square_%: square_design
+	$(SQUARE_MAKE) $*

@@ -37,9 +37,16 @@ fi
 rm -rf "$work"
 mkdir -p "$work"
 
-# rtl files in the order of design.json, taken from rtl_dir
-files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read design.json"
+# rtl files in the order of design.json, taken from rtl_dir. When rtl_dir is the rtl folder of a patched copy of the
+# sources (a tree with its own design.json and sim folder beside it), the copy's design description, macro models
+# and configuration packet are read as well
+source_dir=.
+if [ "$rtl_dir" != rtl ] && [ -f "$rtl_dir/../design.json" ] && [ -d "$rtl_dir/../sim" ]; then
+    source_dir=$rtl_dir/..
+    [ -f "$source_dir/$packet" ] && packet=$source_dir/$packet
+fi
+files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$source_dir/design.json") \
+    || fail "cannot read $source_dir/design.json"
 if [ "$rtl_dir" != rtl ]; then
     files=$(sed "s|^rtl/|$rtl_dir/|" <<< "$files")
 fi
@@ -61,7 +68,11 @@ for file in $files; do
 done
 {
     echo "$files"
-    ls sim/*.sv
+    if [ "$source_dir" = . ]; then
+        ls sim/*.sv
+    else
+        ls "$source_dir"/sim/*.sv
+    fi
     echo "$clock_gate_model"
     echo tests/four_state/four_state_tb.sv
 } > "$work/files.f"

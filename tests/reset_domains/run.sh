@@ -3,13 +3,22 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# SOURCE_DIR names a patched copy of the sources (as for tests/clock_gates/run.sh), whose design description,
+# rtl and macro models are checked
+source_dir=${SOURCE_DIR:-.}
+files=$(cd "$source_dir" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+models=(sim/fakeram*.sv)
+if [ "$source_dir" != . ]; then
+    files=$(for file in $files; do echo "$source_dir/$file"; done)
+    models=("$source_dir"/sim/fakeram*.sv)
+fi
+# shellcheck disable=SC2086
 python3 tests/reset_domains/check.py --top audio_decoder \
     --clock core_clk=core --clock transport_clk=transport \
     --port core_rst_n=core --port transport_rst_n=transport \
     --port s_axis_tready=transport --port scan_out=core \
     --port m_axis_tdata=core --port m_axis_tuser=core --port m_axis_tlast=core --port m_axis_tvalid=core \
-    $files sim/fakeram*.sv tests/reset_domains/cells.sv
+    $files "${models[@]}" tests/reset_domains/cells.sv
 
 set +e
 output=$(python3 tests/reset_domains/check.py --top foreign_reset \

@@ -47,7 +47,7 @@ all: flow
 
 ci: lint cases-check units reset_domains clock_gates function dialnorm_function dialnorm_hold_function four_state \
     four_state_inject scan_chains flow check early equivalence scan_shift scan_shift_inject scan_spares_inject \
-    grade_1ghz_ci spares_ci
+    grade_1ghz_ci spares_ci square_bench square_ci
 
 # under make -j ci the function checks take their own seven cores, with the clock gate check and the benches of the
 # patched sources of releases 1.1 and 1.3 after them, and the rest runs in turn on the layout's eight, with the early sign-off (one timing run a mode) beside the checks after
@@ -57,10 +57,12 @@ ifneq ($(filter ci,$(MAKECMDGOALS)),)
 clock_gates: | function
 dialnorm_function: | clock_gates
 dialnorm_hold_function: | dialnorm_function
+square_bench: | dialnorm_hold_function
 early equivalence: | check
 grade_1ghz_ci: | equivalence
 spares_ci: | grade_1ghz_ci
 scan_spares_inject: | spares_ci
+square_ci: | scan_spares_inject
 scan_chains: | equivalence
 scan_shift: | scan_chains
 scan_shift_inject: | scan_shift
@@ -253,7 +255,7 @@ idle_power: $(RESULTS_DIR)/6_final.odb
 check: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py $(RESULTS_DIR)/3_place.def --platform $(PLATFORM_TCL) $(SPARE_CHECK_OPTIONS) \
 	    $(FLOORPLAN_CHECK_ARGS)
-	python3 tests/floorplan/bad_macro.py $(BUILD_DIR) $(SPARE_CHECK_OPTIONS)
+	python3 tests/floorplan/bad_macro.py $(BUILD_DIR) $(SPARE_CHECK_OPTIONS) $(FLOORPLAN_CHECK_ARGS)
 	python3 tests/flow/bad_inputs.py $(BUILD_DIR)
 
 # constraints and taps of the placed design, in every mode

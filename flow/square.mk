@@ -22,9 +22,10 @@ SQUARE_FLOORPLAN = FLOW_CONFIG=flow/square/config.mk FLOORPLAN_SCRIPT=flow/squar
 
 SQUARE_MAKE = $(MAKE) --no-print-directory -f Makefile BUILD_DIR=$(SQUARE_BUILD) \
     PLATFORM_ARGS="--frame-buffer fakeram7_256x256" RTL_FILES="$(SQUARE_RTL)" SIGNOFF_CONFIG=$(SQUARE_CONFIG) \
-    DESIGN_JSON=$(SQUARE_BUILD)/design.json LAYOUT_VIEWS=square_views $(SQUARE_FLOORPLAN)
+    DESIGN_JSON=$(SQUARE_BUILD)/design.json LAYOUT_VIEWS=square_views SPARE_CELLS=flow/square/spares.tcl \
+    $(SQUARE_FLOORPLAN)
 
-.PHONY: square square_tree square_design square_place square_check square_early square_ci square_function
+.PHONY: square square_tree square_design square_place square_check square_early square_ci square_bench square_function
 .PHONY: square_signoff square_signoff_run square_release square_targets square_four_state square_clock_gates
 .PHONY: square_reset_domains views_3_0 views_3_0_check
 
@@ -51,6 +52,14 @@ square_check: square_design
 
 square_early: square_design
 	$(SQUARE_MAKE) early
+
+# in CI: the derivative placed, its floorplan checks, the early sign-off of its constraints and taps and the
+# equivalence of the placed netlist; the lock, design description and testbench runs of its sources
+square_ci: square_design
+	$(SQUARE_MAKE) check early equivalence
+
+square_bench: square_design
+	signoff run $(SQUARE_CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench --out $(SQUARE_BUILD)/bench
 
 # lock, design description, the testbench runs, coverage and the mutants of the derivative's sources
 square_function: square_design

@@ -95,5 +95,7 @@ workload = "test=workload,cases=cases"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
-# SoC feed points on a 40 um grid: every fourth M9 strap of each net, as the final DEF's special wires give them,
-# at four heights 40 um apart about the die's middle
+# SoC feed points on a 40 um grid: every fourth M9 strap of each net, as the final DEF's special wires give them
+# (VDD centered at x = 9.252 + 40k um, VSS at 6.052 + 40k um), at five heights 40 um apart about the die's middle
+sources.VDD = [["M9", 9.252, 4.9], ["M9", 9.252, 44.9], ["M9", 9.252, 84.9], ["M9", 9.252, 124.9], ["M9", 9.252, 164.9], ["M9", 49.252, 4.9], ["M9", 49.252, 44.9], ["M9", 49.252, 84.9], ["M9", 49.252, 124.9], ["M9", 49.252, 164.9], ["M9", 89.252, 4.9], ["M9", 89.252, 44.9], ["M9", 89.252, 84.9], ["M9", 89.252, 124.9], ["M9", 89.252, 164.9], ["M9", 129.252, 4.9], ["M9", 129.252, 44.9], ["M9", 129.252, 84.9], ["M9", 129.252, 124.9], ["M9", 129.252, 164.9]]
+sources.VSS = [["M9", 6.052, 4.9], ["M9", 6.052, 44.9], ["M9", 6.052, 84.9], ["M9", 6.052, 124.9], ["M9", 6.052, 164.9], ["M9", 46.052, 4.9], ["M9", 46.052, 44.9], ["M9", 46.052, 84.9], ["M9", 46.052, 124.9], ["M9", 46.052, 164.9], ["M9", 86.052, 4.9], ["M9", 86.052, 44.9], ["M9", 86.052, 84.9], ["M9", 86.052, 124.9], ["M9", 86.052, 164.9], ["M9", 126.052, 4.9], ["M9", 126.052, 44.9], ["M9", 126.052, 84.9], ["M9", 126.052, 124.9], ["M9", 126.052, 164.9]]

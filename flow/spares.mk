@@ -65,12 +65,17 @@ views_1_2_check: spares
 spares_%: spares_design
 	$(SPARE_MAKE) $*
 
-# count, mix, reach, ties, open outputs and clock gates of the spares, then the check on spoilt layouts
-SPARE_CHECK = python3 scripts/spare_cells.py --platform $(PLATFORM_TCL)
+# count, mix, reach, ties, open outputs and clock gates of the spares, then the check on spoilt layouts. The
+# square-slot derivative sets its own plan of spares by clock branch, and compares with its committed map
+SPARE_PLAN ?= release
+SPARE_MAP ?= doc/spare_map.rst
+SPARE_REFERENCE ?=
+SPARE_CHECK = python3 scripts/spare_cells.py --platform $(PLATFORM_TCL) --plan $(SPARE_PLAN)
 
 spare_cells: $(RESULTS_DIR)/6_final.odb
-	$(SPARE_CHECK) $(RESULTS_DIR)/6_final.def
-	python3 tests/spares/bad_spares.py $(RESULTS_DIR)/6_final.def --platform $(PLATFORM_TCL) --work $(BUILD_DIR)/spares_bad
+	$(SPARE_CHECK) $(RESULTS_DIR)/6_final.def $(SPARE_REFERENCE)
+	python3 tests/spares/bad_spares.py $(RESULTS_DIR)/6_final.def --platform $(PLATFORM_TCL) --plan $(SPARE_PLAN) \
+	    $(SPARE_REFERENCE) --work $(BUILD_DIR)/spares_bad
 
 spare_cells_placed: $(RESULTS_DIR)/3_place.odb
 	$(SPARE_CHECK) $(RESULTS_DIR)/3_place.def
@@ -85,4 +90,4 @@ spare_map: spares
 	$(SPARE_MAKE) spare_cells_map
 
 spare_cells_map: $(RESULTS_DIR)/6_final.odb
-	$(SPARE_CHECK) $(RESULTS_DIR)/6_final.def --map doc/spare_map.rst
+	$(SPARE_CHECK) $(RESULTS_DIR)/6_final.def --map $(SPARE_MAP)

@@ -20,14 +20,17 @@ SQUARE_FLOORPLAN = FLOW_CONFIG=flow/square/config.mk FLOORPLAN_SCRIPT=flow/squar
     FLOORPLAN_SCRIPTS="flow/square/floorplan.tcl flow/square/macros.tcl flow/scan_swap.tcl flow/square/pins.tcl flow/power_grid.tcl" \
     FLOORPLAN_CHECK_ARGS="--plan square --config flow/square/config.mk --limits $(SQUARE_LIMITS)"
 
+# spares by clock branch, checked against the derivative's own map
+SQUARE_SPARES = SPARE_CELLS=flow/square/spares.tcl SPARE_PLAN=square SPARE_MAP=doc/spare_map_square.rst \
+    SPARE_REFERENCE="--reference doc/spare_map_square.rst"
+
 SQUARE_MAKE = $(MAKE) --no-print-directory -f Makefile BUILD_DIR=$(SQUARE_BUILD) \
     PLATFORM_ARGS="--frame-buffer fakeram7_256x256" RTL_FILES="$(SQUARE_RTL)" SIGNOFF_CONFIG=$(SQUARE_CONFIG) \
-    DESIGN_JSON=$(SQUARE_BUILD)/design.json LAYOUT_VIEWS=square_views SPARE_CELLS=flow/square/spares.tcl \
-    $(SQUARE_FLOORPLAN)
+    DESIGN_JSON=$(SQUARE_BUILD)/design.json LAYOUT_VIEWS=square_views $(SQUARE_SPARES) $(SQUARE_FLOORPLAN)
 
 .PHONY: square square_tree square_design square_place square_check square_early square_ci square_bench square_function
 .PHONY: square_signoff square_signoff_run square_release square_targets square_four_state square_clock_gates
-.PHONY: square_reset_domains views_3_0 views_3_0_check
+.PHONY: square_reset_domains square_spare_map square_maps views_3_0 views_3_0_check
 
 # patched copy of the sources, and its design description
 square_tree: $(SQUARE_BUILD)/design.json
@@ -60,6 +63,7 @@ square_ci: square_design
 
 square_bench: square_design
 	signoff run $(SQUARE_CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench --out $(SQUARE_BUILD)/bench
+	BUILD_DIR=$(abspath $(SQUARE_BUILD))/units $(SQUARE_TREE)/tests/unit/integration/run.sh
 
 # lock, design description, the testbench runs, coverage and the mutants of the derivative's sources
 square_function: square_design
@@ -73,10 +77,22 @@ square_signoff_run: square
 
 # under the release bars, then the targets, which read the sign-off's parasitics; the second make runs serially
 square_release: square square_four_state square_clock_gates square_reset_domains
-	$(SQUARE_MAKE) -j1 -k signoff_run targets SIGNOFF_ARGS=--release
+	$(SQUARE_MAKE) -j1 -k signoff_run targets spare_cells SIGNOFF_ARGS=--release
 
 square_targets: square square_four_state square_clock_gates square_reset_domains
-	$(SQUARE_MAKE) targets
+	$(SQUARE_MAKE) targets spare_cells
+
+# placement density and global-route congestion maps of the derivative
+square_maps: square
+	python3 scripts/layout_maps.py --def $(SQUARE_BUILD)/results/3_place.def \
+	    --platform $(SQUARE_BUILD)/platform/platform.tcl --out-prefix $(SQUARE_BUILD)/place
+	python3 scripts/layout_maps.py --def $(SQUARE_BUILD)/results/5_1_global_route.def \
+	    --guides $(SQUARE_BUILD)/results/5_1_global_route.guide --platform $(SQUARE_BUILD)/platform/platform.tcl \
+	    --out-prefix $(SQUARE_BUILD)/global_route
+
+# the cluster table of the integration notes
+square_spare_map: square
+	$(SQUARE_MAKE) spare_cells_map
 
 # reset, reset domain and clock gate checks on the derivative's rtl
 square_four_state: square_design
@@ -95,7 +111,25 @@ views_3_0: square
 views_3_0_check: square
 	$(SQUARE_MAKE) square_views_check
 
-# any other rule of the release on its own folder, such as square_synth or square_cts. No file's name may start with
-# square_, since this rule would take it for a target and call the derivative's make for it
-square_%: square_design
+# the release's own rules on its folder, such as square_synth or square_cts. A static list, since a pattern rule
+# square_% would also take any file whose name starts with square_ for one of these targets
+SQUARE_RULES = platform synth floorplan cts global_route route final gds image final_image images equivalence \
+    slvt_share clock_skew rc_correlation stage_margins idle_power scan_shift_final spare_cells spare_cells_placed \
+    spare_cells_map
+
+$(addprefix square_,$(SQUARE_RULES)): square_%: square_design
 	$(SQUARE_MAKE) $*
+
+# dry runs of release 1.3's cone and of the row-write fix on the derivative's free spares; the layout is not changed,
+# and the rule fails on any new connection over the reach bound
+SQUARE_DRY_RUN = $(SQUARE_BUILD)/spare_dry_run
+SQUARE_DRY_ARGS = --dry-run --max-reach 20 --old $(SQUARE_BUILD)/results/6_final.v --def $(SQUARE_BUILD)/results/6_final.def \
+    --platform $(SQUARE_BUILD)/platform/platform.tcl --command "$(SYNTHESIZE_CONE)"
+
+.PHONY: square_spare_dry_run
+square_spare_dry_run: square $(HOLD_BUILD)/spare_patch.tcl
+	python3 scripts/spare_eco.py $(SQUARE_DRY_ARGS) --patch tests/spares/row_write_fix.json --prefix eco_row \
+	    --work $(SQUARE_DRY_RUN)/row_write --report $(SQUARE_DRY_RUN)/row_write/mapping.rst
+	python3 scripts/spare_eco.py $(SQUARE_DRY_ARGS) --patch $(HOLD_BUILD)/cone_patch.json --prefix eco_hold \
+	    --anchor $(SPARE_BUILD)/results/6_final.v --anchor-platform $(SPARE_PLATFORM) \
+	    --work $(SQUARE_DRY_RUN)/cone --report $(SQUARE_DRY_RUN)/cone/mapping.rst

@@ -10,10 +10,18 @@ from pathlib import Path
 
 import numpy
 
-CELL_SHARE_MAX_PCT = 3.0
-AREA_SHARE_MAX_PCT = 2.0
 REACH_MAX_UM = 20.0
 FLOPS_PER_GATE_MIN = 6
+
+# release 1.x: unit clock gates only. The square-slot derivative (release 3.0) also hangs spare flops on the
+# ungated core branch and the transport tree, takes a larger share for its control pools, wants a flop of each
+# register's own branch within reach, and ten core flops within reach of the frame store's row write and slot select
+PLANS = {
+    "release": {"cell_share": 3.0, "area_share": 2.0, "ports": (), "branch_reach": False, "fix_areas": ()},
+    "square": {"cell_share": 6.0, "area_share": 4.0, "ports": ("core_clk", "transport_clk"), "branch_reach": True,
+               "fix_areas": (("gather control", "core_clk", 10,
+                              re.compile(r"^u_frame_store\.(write_valid|write_address|write_slot|read_slot)\b")),)},
+}
 
 # kind, master and count of one cluster, as flow/spares.tcl builds it
 CLUSTER = {
@@ -45,6 +53,7 @@ NET = re.compile(r"^\s*-\s+(\S+)([^;]*);", re.M)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 MAP_COLUMNS = ["Cluster", "X (um)", "Y (um)", "Clock gate of each spare flop"]
+BRANCH_COLUMNS = ["Cluster", "X (um)", "Y (um)", "Clock branch of each spare flop"]
 MAP_USED = "Used"
 MAP_ROW = re.compile(r"^   \* - ?(.*)$")
 MAP_CELL = re.compile(r"^     - ?(.*)$")
@@ -174,7 +183,7 @@ def read_reference(path):
         raise InputError(f"reference {path}: no list-table rows")
 
     header = rows[0][1]
-    if header != MAP_COLUMNS and header != MAP_COLUMNS + [MAP_USED]:
+    if header not in (MAP_COLUMNS, MAP_COLUMNS + [MAP_USED], BRANCH_COLUMNS, BRANCH_COLUMNS + [MAP_USED]):
         raise InputError(f"reference {path} line {rows[0][0]}: columns {header}, {MAP_COLUMNS} expected "
                          f"with or without {MAP_USED}")
     reference = {}
@@ -294,11 +303,12 @@ def unit_name(gate):
 
 
 class Checker:
-    def __init__(self, design, masters, standard, registers):
+    def __init__(self, design, masters, standard, registers, plan):
         self.design = design
         self.masters = masters
         self.standard = standard
         self.registers = registers
+        self.plan = plan
         self.problems = []
 
     def problem(self, text):
@@ -431,11 +441,11 @@ class Checker:
         if cells == 0:
             self.problem("no standard cells")
             return
-        if 100.0 * spares / cells > CELL_SHARE_MAX_PCT:
-            self.problem(f"cell share {100.0 * spares / cells:.2f}% above {CELL_SHARE_MAX_PCT}% "
+        if 100.0 * spares / cells > self.plan["cell_share"]:
+            self.problem(f"cell share {100.0 * spares / cells:.2f}% above {self.plan['cell_share']}% "
                          f"({spares} of {cells})")
-        if 100.0 * spare_area / area > AREA_SHARE_MAX_PCT:
-            self.problem(f"area share {100.0 * spare_area / area:.2f}% above {AREA_SHARE_MAX_PCT}% "
+        if 100.0 * spare_area / area > self.plan["area_share"]:
+            self.problem(f"area share {100.0 * spare_area / area:.2f}% above {self.plan['area_share']}% "
                          f"({spare_area:.1f} of {area:.1f} um2)")
 
     def nearest(self, kind, free):
@@ -586,8 +596,9 @@ class Checker:
         return [(instance, pin) for instance, pin in self.design.nets.get(net, [])
                 if self.direction(instance, pin) == ("INPUT" if instance == "PIN" else "OUTPUT")]
 
-    # back from a flop's clock pin through repeaters to the gate that drives it
-    def trace(self, flop):
+    # back from a flop's clock pin through repeaters to the gate that drives it, or to a port of the plan's
+    # branches; a register behind another clock gate belongs to the branch of that gate's clock
+    def trace(self, flop, through=False):
         net = self.design.net_of.get((flop, "CLK"))
         seen = set()
         while True:
@@ -601,10 +612,15 @@ class Checker:
                 return None, f"net {net} with {len(drivers)} drivers"
             instance, pin = drivers[0]
             if instance == "PIN":
+                if pin in self.plan["ports"]:
+                    return pin, None
                 return None, f"port {pin}"
             master = self.design.components[instance]["master"]
             if master.startswith("ICG") and UNIT_GATE.match(instance) and pin == "GCLK":
                 return instance, None
+            if through and master.startswith("ICG") and pin == "GCLK":
+                net = self.design.net_of.get((instance, "CLK"))
+                continue
             if not REPEATER.match(master):
                 return None, f"{instance} {pin} ({master})"
             inputs = [name for name, direction in self.pins(instance).items() if direction == "INPUT"]
@@ -620,7 +636,8 @@ class Checker:
                 continue
             gate, reason = self.trace(name)
             if gate is None:
-                self.problem(f"{name} CLK reaches {reason}, not a unit clock gate")
+                branches = " or a port of the branches " + " ".join(self.plan["ports"]) if self.plan["ports"] else ""
+                self.problem(f"{name} CLK reaches {reason}, not a unit clock gate{branches}")
             else:
                 self.gates[cluster].add(gate)
                 self.flop_gates[cluster][name] = gate
@@ -629,12 +646,66 @@ class Checker:
         self.flops_per_gate = {name: 0 for name in self.design.components if UNIT_GATE.match(name)}
         if not self.flops_per_gate:
             self.problem("no unit clock gate u_gate_*.u_icg in the design")
+        for port in self.plan["ports"]:
+            if port not in self.design.ports:
+                self.problem(f"no port {port} in the design")
+            self.flops_per_gate[port] = 0
         for flops in self.flop_gates.values():
             for gate in flops.values():
                 self.flops_per_gate[gate] = self.flops_per_gate.get(gate, 0) + 1
         for gate, count in sorted(self.flops_per_gate.items()):
             if count < FLOPS_PER_GATE_MIN:
                 self.problem(f"gate {unit_name(gate)}: {count} spare flops, at least {FLOPS_PER_GATE_MIN} expected")
+
+    # a spare flop of each register's own branch within reach, and the flops that the fix areas need
+    def branches(self):
+        self.branch_reaches = {}
+        self.fix_counts = []
+        if not self.plan["branch_reach"] or not self.register_names:
+            return
+        branch_of = {}
+        untraced = Counter()
+        for name in self.register_names:
+            branch, reason = self.trace(name, through=True)
+            if branch is None:
+                untraced[reason] += 1
+            else:
+                branch_of[name] = branch
+        for reason, count in sorted(untraced.items()):
+            self.problem(f"{count} registers reach {reason} from their clock pin, so their branch is not known")
+        flops = defaultdict(list)
+        for cluster in self.flop_gates.values():
+            for name, branch in cluster.items():
+                if name in self.centres:
+                    flops[branch].append(self.centres[name])
+        registers = defaultdict(list)
+        for name, branch in branch_of.items():
+            registers[branch].append(name)
+        for branch, names in sorted(registers.items()):
+            if not flops[branch]:
+                self.problem(f"branch {unit_name(branch)}: no spare flop for its {len(names)} registers")
+                continue
+            sites = numpy.array(flops[branch])
+            points = numpy.array([self.centres[name] for name in names])
+            distance = (numpy.abs(points[:, None, 0] - sites[None, :, 0])
+                        + numpy.abs(points[:, None, 1] - sites[None, :, 1])).min(axis=1)
+            worst = int(distance.argmax())
+            over = int((distance > REACH_MAX_UM).sum())
+            self.branch_reaches[branch] = (len(names), len(sites), float(distance[worst]), names[worst], over)
+            if over:
+                self.problem(f"branch {unit_name(branch)}: {over} registers beyond {REACH_MAX_UM} um of a spare flop "
+                             f"of their branch, worst {names[worst]} at {distance[worst]:.1f} um")
+        for label, branch, wanted, pattern in self.plan["fix_areas"]:
+            points = [self.centres[name] for name in self.register_names if pattern.match(name)]
+            if not points:
+                self.problem(f"fix area {label}: no register of the area in the design")
+                continue
+            close = sum(1 for site in flops[branch]
+                        if min(abs(site[0] - x) + abs(site[1] - y) for x, y in points) <= REACH_MAX_UM)
+            self.fix_counts.append((label, branch, len(points), close, wanted))
+            if close < wanted:
+                self.problem(f"fix area {label}: {close} spare flops of {branch} within {REACH_MAX_UM} um of its "
+                             f"{len(points)} registers, at least {wanted} expected")
 
     def position(self, cluster):
         x, y, _ = self.spreads.get(cluster, (None, None, None))
@@ -683,9 +754,10 @@ def table(rows, header):
 
 
 def write_map(path, checker):
+    columns = BRANCH_COLUMNS if checker.plan["ports"] else MAP_COLUMNS
     lines = [f".. generated by scripts/spare_cells.py, do not edit: {shlex.join(['python3'] + sys.argv)}", "",
              ".. list-table::", "   :header-rows: 1", "",
-             f"   * - {MAP_COLUMNS[0]}", *(f"     - {column}" for column in MAP_COLUMNS[1:] + [MAP_USED])]
+             f"   * - {columns[0]}", *(f"     - {column}" for column in columns[1:] + [MAP_USED])]
     for cluster in sorted(checker.clusters):
         x, y = checker.position(cluster)
         flops = checker.flop_gates.get(cluster, {})
@@ -702,6 +774,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--map", help="reStructuredText table of the clusters to write")
     parser.add_argument("--reference", help="committed cluster table, as --map writes it, that the layout must match")
+    parser.add_argument("--plan", default="release", choices=sorted(PLANS),
+                        help="release: the spares of releases 1.2 and 1.3; square: the square-slot derivative's")
     parser.add_argument("--free-reach", action="store_true",
                         help=f"fail when a register is beyond {REACH_MAX_UM} um of the free spares of a kind")
     arguments = parser.parse_args()
@@ -718,7 +792,7 @@ def main():
         print(f"SPARE_CELLS FAIL cannot read: {error}")
         return 1
 
-    checker = Checker(design, masters, set(cell_masters), registers)
+    checker = Checker(design, masters, set(cell_masters), registers, PLANS[arguments.plan])
     checker.check_netlist()
     checker.collect_spares()
     checker.check_content()
@@ -729,6 +803,7 @@ def main():
     checker.free_reach(arguments.free_reach)
     checker.ties()
     checker.clocks()
+    checker.branches()
     compared = checker.compare(reference, arguments.reference) if reference is not None else None
 
     # reach per kind
@@ -757,6 +832,17 @@ def main():
         print("spare flops and their clusters by unit clock gate, spread is the largest Manhattan distance of a "
               "member from the cluster centre")
         table(rows, ["gate", "flops", "clusters", "widest spread um", "clusters"])
+        print()
+    if checker.branch_reaches:
+        rows = [[unit_name(branch), flops, count, f"{worst:.1f}", over, register]
+                for branch, (count, flops, worst, register, over) in sorted(checker.branch_reaches.items())]
+        print(f"reach from each register to the nearest spare flop of its own clock branch, limit {REACH_MAX_UM} um")
+        table(rows, ["branch", "flops", "registers", "worst um", "over", "worst register"])
+        print()
+    for label, branch, count, close, wanted in checker.fix_counts:
+        print(f"fix area {label}: {close} spare flops of {branch} within {REACH_MAX_UM} um of its {count} registers, "
+              f"at least {wanted}")
+    if checker.fix_counts:
         print()
     if checker.spreads:
         spreads = sorted(spread for _, _, spread in checker.spreads.values())
@@ -826,12 +912,19 @@ def main():
     elif checker.free_reaches:
         reach += f", free spares {max(free[1] for free in checker.free_reaches.values()):.1f} um"
     gates = len(set().union(*checker.gates.values())) if checker.gates else 0
+    fewest = min(checker.flops_per_gate.values(), default=0)
+    if checker.plan["ports"]:
+        branch_worst = max((item[2] for item in checker.branch_reaches.values()), default=None)
+        branch_reach = f"{branch_worst:.1f} um" if branch_worst is not None else "not measured"
+        groups = f"{len(checker.flops_per_gate)} branches, at least {fewest} flops a branch, " \
+                 f"branch reach {branch_reach}"
+    else:
+        groups = f"{gates} gates, at least {fewest} flops a gate"
     verdict = "FAIL" if checker.problems else "PASS"
     print(f"SPARE_CELLS {verdict} {len(checker.clusters)} clusters, {spares} spares, {len(checker.used)} used, "
           f"{ties} ties, cells {100.0 * count / max(cells, 1):.2f}% ({count} of {cells}), "
           f"area {100.0 * spare_area / max(area, 1e-9):.2f}% ({spare_area:.1f} um2 of {area:.1f} um2), "
-          f"{reach}, limit {REACH_MAX_UM} um, {gates} gates, "
-          f"at least {min(checker.flops_per_gate.values(), default=0)} flops a gate")
+          f"{reach}, limit {REACH_MAX_UM} um, {groups}")
     return 1 if checker.problems else 0
 
 

@@ -4,6 +4,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tempfile
 import time
 from pathlib import Path
 
@@ -21,6 +22,13 @@ BUFFER_NETS = ("eco_buffer_0", "eco_buffer_1")
 SPARE = re.compile(r"^- spare_(\d+)_")
 LOCATION = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 LOAD_PIN = re.compile(r"^[A-D]\d?$")
+
+# the square-slot derivative: a spare flop on a gather slot's gate, the core flops by the row write and slot select
+# taken away or moved off, and the transport flops put on the core branch
+SLOT_GATE = ("u_frame_store.u_gather\\[0\\].u_gate.u_icg", "GCLK")
+PARSER_GATE = ("u_gate_frame_parser.u_icg", "GCLK")
+GATHER_CONTROL = re.compile(r"^- (u_frame_store\.(?:write_valid|write_address|write_slot|read_slot)\S*) ")
+GATHER_REACH_UM = 25
 
 
 def plain(name):
@@ -233,9 +241,121 @@ def spoil(path, work, found):
     return broken
 
 
+def square_survey(path):
+    found = {"nets": {}, "gather": []}
+    wanted = {f"( {instance} {pin} )": (instance, pin) for instance, pin in (SLOT_GATE, PARSER_GATE)}
+    section = None
+    statement = None
+    with open(path) as handle:
+        for line in handle:
+            section = section_of(line, section)
+            text = line.strip()
+            if section == "COMPONENTS":
+                control = GATHER_CONTROL.match(text)
+                location = LOCATION.search(text)
+                if control and location:
+                    found["gather"].append((int(location.group(2)), int(location.group(3))))
+            elif section == "NETS":
+                if text.startswith("- "):
+                    statement = text
+                elif statement is not None:
+                    statement += " " + text
+                if statement is not None and statement.endswith(";"):
+                    head = statement.split("+", 1)[0]
+                    for token, pin in wanted.items():
+                        if token in head:
+                            found["nets"][pin] = statement.split()[1]
+                    statement = None
+    return found
+
+
+def read_map(path):
+    clusters = {}
+    rows = re.findall(r"^   \* - (\d+)\n     - (\S+)\n     - (\S+)\n     - (.*)$", path.read_text(), re.M)
+    for cluster, x, y, flops in rows:
+        clusters[int(cluster)] = {"place": (float(x), float(y)),
+                                  "flops": dict((name, branch) for name, branch in
+                                                re.findall(r"``(spare_\d+_flop_\d+)`` ([^\s,]+)", flops))}
+    return clusters
+
+
+def spoil_square(path, work, found, extra, own_map):
+    units = found["units"]
+    clusters = read_map(own_map)
+    gather = [(x / units, y / units) for x, y in extra["gather"]]
+
+    def distance(cluster):
+        x, y = clusters[cluster]["place"]
+        return min(abs(x - gather_x) + abs(y - gather_y) for gather_x, gather_y in gather)
+
+    near = [cluster for cluster in clusters if distance(cluster) <= GATHER_REACH_UM
+            and "core_clk" in clusters[cluster]["flops"].values()]
+    far = max(clusters, key=lambda cluster: (distance(cluster), cluster))
+    site = found["clusters"][far]["site"]
+    core = [(name, "CLK") for cluster in near for name, branch in clusters[cluster]["flops"].items()
+            if branch == "core_clk"]
+    transport = [(name, "CLK") for cluster in clusters.values() for name, branch in cluster["flops"].items()
+                 if branch == "transport_clk"]
+    nets = {
+        "clock_slot_gate": move(*UNGATED_FLOP, extra["nets"][SLOT_GATE]),
+        "gather_flops_removed": Rewire(core, {extra["nets"][PARSER_GATE]: core}),
+        "transport_flops_removed": Rewire(transport, {found["core_clk"]: transport}),
+    }
+    places = {f"gather_moved_{cluster}": Relocation(cluster, lambda x, y: site) for cluster in near}
+    outputs = {name: open(work / f"{name}.def", "w") for name in nets}
+    outputs["gather_flops_moved"] = open(work / "gather_flops_moved.def", "w")
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            section = section_of(line, section)
+            for name, rewire in nets.items():
+                outputs[name].write(rewire.edit(line) if section == "NETS" else line)
+            for place in places.values():
+                line = place.edit(line, section)
+            outputs["gather_flops_moved"].write(line)
+    for output in outputs.values():
+        output.close()
+
+    broken = []
+    if not near or not core or not transport:
+        broken.append(f"{len(near)} clusters with core flops by the gather control, {len(transport)} transport flops")
+    for name, place in places.items():
+        if place.moved != found["clusters"][place.cluster]["components"]:
+            broken.append(f"{name} moved {place.moved} cells")
+    for name, rewire in nets.items():
+        if rewire.broken():
+            broken.append(f"{name} took {rewire.removed} pins off and made {rewire.added} connections")
+    return broken, len(core), len(near)
+
+
+# at most four checks at a time, each writing to a file of its own so that none waits on a full pipe
+RUNNING_MAX = 4
+running = []
+
+
+class Check:
+    def __init__(self, path, platform, *options):
+        while sum(1 for other in running if other.process.poll() is None) >= RUNNING_MAX:
+            time.sleep(0.2)
+        self.output = tempfile.TemporaryFile(mode="w+")
+        self.process = subprocess.Popen([sys.executable, str(CHECK), str(path), "--platform", str(platform), *options],
+                                        stdout=self.output, stderr=subprocess.STDOUT, text=True)
+        running.append(self)
+
+    @property
+    def returncode(self):
+        return self.process.returncode
+
+    def communicate(self):
+        self.process.wait()
+        self.output.seek(0)
+        text = self.output.read()
+        self.output.close()
+        return text, None
+
+
 def check(path, platform, *options):
-    return subprocess.Popen([sys.executable, str(CHECK), str(path), "--platform", str(platform), *options],
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return Check(path, platform, *options)
 
 
 def main():
@@ -245,7 +365,10 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--reference", type=Path,
                         help="committed spare map; without it, the map of the unspoilt layout is the reference")
+    parser.add_argument("--plan", default="release", choices=["release", "square"],
+                        help="the spare plan that spare_cells.py checks the layout against")
     arguments = parser.parse_args()
+    plan = ["--plan", arguments.plan] if arguments.plan != "release" else []
     started = time.monotonic()
 
     if not arguments.def_file.is_file():
@@ -259,7 +382,7 @@ def main():
     options = ["--map", str(own_map)]
     if arguments.reference:
         options += ["--reference", str(arguments.reference)]
-    clean = check(arguments.def_file, arguments.platform, *options)
+    clean = check(arguments.def_file, arguments.platform, *plan, *options)
     found = survey(arguments.def_file)
     clusters = found["clusters"]
     needed = [CLUSTER, MOVED_CLUSTER, SHIFTED_CLUSTER]
@@ -310,10 +433,32 @@ def main():
         "used_unlisted": (f"reference: {PREFIX}inv_0 used in the layout, free in {own_map}",
                           ["--reference", str(own_map)]),
     }
-    runs = {name: check(arguments.work / f"{name}.def", arguments.platform, *extra)
+    # on the derivative the core_clk port is a branch of its own, so a spare flop is put on a gather slot's gate
+    if arguments.plan == "square":
+        square = square_survey(arguments.def_file)
+        if len(square["nets"]) < 2 or not square["gather"]:
+            print(f"BAD_SPARES FAIL no gate nets or gather control in {arguments.def_file}: {square}")
+            return 1
+        broken, core_count, near_count = spoil_square(arguments.def_file, arguments.work, found, square, own_map)
+        if broken:
+            for text in broken:
+                print(f"recipe: {text}")
+            print("BAD_SPARES FAIL a spoilt layout was not written as intended")
+            return 1
+        print(f"square: {core_count} core flops in {near_count} clusters within {GATHER_REACH_UM} um of the "
+              f"gather control")
+        del cases["clock_ungated"]
+        cases.update({
+            "clock_slot_gate": (f"{UNGATED_FLOP[0]} {UNGATED_FLOP[1]} reaches {plain(SLOT_GATE[0])} GCLK", []),
+            "gather_flops_removed": ("fix area gather control: ", []),
+            "gather_flops_moved": ("fix area gather control: ", []),
+            "transport_flops_removed": ("branch transport_clk: no spare flop", []),
+        })
+    runs = {name: check(arguments.work / f"{name}.def", arguments.platform, *plan, *extra)
             for name, (_, extra) in cases.items() if name != "used_unlisted"}
-    runs["used_unlisted"] = check(arguments.work / "used_buffer.def", arguments.platform, *cases["used_unlisted"][1])
-    runs["used_buffer"] = check(arguments.work / "used_buffer.def", arguments.platform)
+    runs["used_unlisted"] = check(arguments.work / "used_buffer.def", arguments.platform, *plan,
+                                  *cases["used_unlisted"][1])
+    runs["used_buffer"] = check(arguments.work / "used_buffer.def", arguments.platform, *plan)
     rejected = 0
     for name, (expected, _) in cases.items():
         output = runs[name].communicate()[0]

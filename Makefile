@@ -200,16 +200,17 @@ $(BUILD_DIR)/final.png: $(STAMP_DIR)/final_image | $(RESULTS_DIR)/6_final.odb
 	DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# releases 1.0, 1.1, 1.2 and 2.0 rebuilt to their release checksums, and the newest release of each speed, 1.3 at
-# 900 MHz and 2.0 at 1 GHz, signed off under the release bars with the target checks that the sign-off does not make.
-# The five whole sign-offs one after another would take about five hours, so signoff_all is a target of its own
-signoff: release_checksums dialnorm_hold_release grade_1ghz_release
+# releases 1.0, 1.1, 1.2 and 2.0 rebuilt to their release checksums, and the newest release of each product, 1.3 at
+# 900 MHz, 2.0 at 1 GHz and the square-slot derivative 3.0, signed off under the release bars with the target checks
+# that the sign-off does not make. The six whole sign-offs one after another would take about six hours, so
+# signoff_all is a target of its own
+signoff: release_checksums dialnorm_hold_release grade_1ghz_release square_release
 
 # every layout in full, both modes at every corner, each with its target checks: release 1.0, the ECO of release
-# 1.1, the 1 GHz grade, release 1.2 and the ECO of release 1.3. Run it without -j, since each layout's targets read
-# its sign-off's parasitics
+# 1.1, the 1 GHz grade, release 1.2, the ECO of release 1.3 and the square-slot derivative. Run it without -j, since
+# each layout's targets read its sign-off's parasitics
 signoff_all: signoff_run targets dialnorm_signoff_run dialnorm_targets grade_1ghz_signoff spares_signoff \
-    dialnorm_hold_signoff
+    dialnorm_hold_signoff square_signoff
 
 SIGNOFF_ARGS ?=
 

@@ -26,11 +26,12 @@ SQUARE_SPARES = SPARE_CELLS=flow/square/spares.tcl SPARE_PLAN=square SPARE_MAP=d
 
 SQUARE_MAKE = $(MAKE) --no-print-directory -f Makefile BUILD_DIR=$(SQUARE_BUILD) \
     PLATFORM_ARGS="--frame-buffer fakeram7_256x256" RTL_FILES="$(SQUARE_RTL)" SIGNOFF_CONFIG=$(SQUARE_CONFIG) \
-    DESIGN_JSON=$(SQUARE_BUILD)/design.json LAYOUT_VIEWS=square_views $(SQUARE_SPARES) $(SQUARE_FLOORPLAN)
+    DESIGN_JSON=$(SQUARE_BUILD)/design.json LAYOUT_VIEWS=square_views MODEL_DIR=$(SQUARE_TREE)/sim $(SQUARE_SPARES) \
+    $(SQUARE_FLOORPLAN)
 
 .PHONY: square square_tree square_design square_place square_check square_early square_ci square_bench square_function
 .PHONY: square_signoff square_signoff_run square_release square_targets square_four_state square_clock_gates
-.PHONY: square_reset_domains square_spare_map square_maps views_3_0 views_3_0_check
+.PHONY: square_reset_domains square_spare_map square_maps square_picture views_3_0 views_3_0_check
 
 # patched copy of the sources, and its design description
 square_tree: $(SQUARE_BUILD)/design.json
@@ -75,12 +76,15 @@ square_signoff: square_signoff_run square_targets
 square_signoff_run: square
 	$(SQUARE_MAKE) signoff_run
 
-# under the release bars, then the targets, which read the sign-off's parasitics; the second make runs serially
-square_release: square square_four_state square_clock_gates square_reset_domains
+# under the release bars, then the targets, which read the sign-off's parasitics, and the spare dry runs; the second
+# make runs serially
+square_release: square square_four_state square_clock_gates square_reset_domains $(HOLD_BUILD)/spare_patch.tcl
 	$(SQUARE_MAKE) -j1 -k signoff_run targets spare_cells SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory square_spare_dry_run
 
-square_targets: square square_four_state square_clock_gates square_reset_domains
+square_targets: square square_four_state square_clock_gates square_reset_domains $(HOLD_BUILD)/spare_patch.tcl
 	$(SQUARE_MAKE) targets spare_cells
+	$(MAKE) --no-print-directory square_spare_dry_run
 
 # placement density and global-route congestion maps of the derivative
 square_maps: square
@@ -89,6 +93,13 @@ square_maps: square
 	python3 scripts/layout_maps.py --def $(SQUARE_BUILD)/results/5_1_global_route.def \
 	    --guides $(SQUARE_BUILD)/results/5_1_global_route.guide --platform $(SQUARE_BUILD)/platform/platform.tcl \
 	    --out-prefix $(SQUARE_BUILD)/global_route
+
+# the routed picture with every spare cluster framed, at the README's size
+square_picture: square
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spare_image.py -rd image=$(SQUARE_BUILD)/final.png \
+	    -rd def_file=$(SQUARE_BUILD)/results/6_final.def -rd out_file=$(SQUARE_BUILD)/spares.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scale_image.py -rd image=$(SQUARE_BUILD)/spares.png -rd width=560 \
+	    -rd out_file=$(SQUARE_BUILD)/layout_3_0.png
 
 # the cluster table of the integration notes
 square_spare_map: square
@@ -123,8 +134,9 @@ $(addprefix square_,$(SQUARE_RULES)): square_%: square_design
 # dry runs of release 1.3's cone and of the row-write fix on the derivative's free spares; the layout is not changed,
 # and the rule fails on any new connection over the reach bound
 SQUARE_DRY_RUN = $(SQUARE_BUILD)/spare_dry_run
-SQUARE_DRY_ARGS = --dry-run --max-reach 20 --old $(SQUARE_BUILD)/results/6_final.v --def $(SQUARE_BUILD)/results/6_final.def \
-    --platform $(SQUARE_BUILD)/platform/platform.tcl --command "$(SYNTHESIZE_CONE)"
+SQUARE_DRY_ARGS = --dry-run --max-reach 20 --old $(SQUARE_BUILD)/results/6_final.v \
+    --def $(SQUARE_BUILD)/results/6_final.def --platform $(SQUARE_BUILD)/platform/platform.tcl \
+    --command "$(SYNTHESIZE_CONE)"
 
 .PHONY: square_spare_dry_run
 square_spare_dry_run: square $(HOLD_BUILD)/spare_patch.tcl

@@ -6,6 +6,7 @@ import gzip
 import json
 import math
 import os
+import random
 import re
 import shlex
 import subprocess
@@ -14,7 +15,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_patch import Netlist, read_liberty, tcl  # noqa: E402
+from eco_patch import PATTERN_BITS, Netlist, read_liberty, simulate, tcl  # noqa: E402
 
 # places and lengths are whole nanometres, so that every sum, mean and tie is exact in any Python
 NM = 1000
@@ -29,6 +30,9 @@ SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_\d+_low_\d+$")
 UNIT_GATE = re.compile(r"^u_gate_(.+?)(?:\.u_gate)?\.u_icg$")
 REPEATER = re.compile(r"^(BUF|INV|CLK|HB)")
+BRANCH_PORTS = ("core_clk", "transport_clk")
+STAND_IN_DEPTH = 4
+TREE_LOADS = 32
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 
 
@@ -191,10 +195,12 @@ def read_mapped(path, cells):
     return instances, assigns
 
 
-def clock_gate(netlist, instance):
+def clock_gate(netlist, instance, ports=()):
     net = netlist.instances[instance][1].get("CLK")
     for _ in range(64):
         driver = netlist.driver.get(net)
+        if driver is not None and driver[0] == "port" and driver[1] in ports:
+            return driver[1]
         if driver is None or driver[0] == "port":
             return None
         name, _ = driver
@@ -232,6 +238,156 @@ def free_spares(netlist, places):
     return spares
 
 
+# registers keep their names from one synthesis to the next and gates do not. A change on the layout would tap the
+# net of the same function there, so both netlists are simulated on the same register and port values, and each gate
+# that the patch names stands at the cell of that net (or its complement) nearest the centroid of the cone's
+# registers. A gate with no such net stands at the register that it feeds alone, at the centroid when it heads a tree
+# of more than TREE_LOADS loads, or else at the nearest register within a few cells of it
+def stand_in_places(patch, old, anchor, places):
+    references = {tuple(reference["net_of"]) for cell in patch["instances"] + patch["flops"]
+                  for reference in cell["pins"].values() if "net_of" in reference}
+    reconnected = {item["instance"] for item in patch["reconnect"]}
+    for name in sorted({name for name, _ in references} | reconnected):
+        if name not in anchor.instances:
+            raise SystemExit(f"spare_eco: {name} is in neither netlist")
+    referenced_pin = dict(sorted(references))
+
+    def kept(name):
+        return (name in old.instances and name in places and anchor.sequential(name)
+                and old.cells[old.instances[name][0]]["sequential"])
+
+    def output_net(netlist, name):
+        master, pins = netlist.instances[name]
+        if name in referenced_pin and netlist is anchor:
+            return pins[referenced_pin[name]]
+        return next(net for pin, net in sorted(pins.items()) if pin in netlist.cells[master]["outputs"])
+
+    def fed_register(name):
+        net = output_net(anchor, name)
+        for _ in range(STAND_IN_DEPTH):
+            ends = anchor.loads.get(net, [])
+            if len(ends) != 1 or ends[0][0] == "port":
+                return None
+            load = ends[0][0]
+            if anchor.sequential(load):
+                return load if kept(load) else None
+            net = output_net(anchor, load)
+        return None
+
+    def tree_loads(net):
+        driver = anchor.driver.get(net)
+        while driver and driver[0] != "port" and REPEATER.match(anchor.instances[driver[0]][0]):
+            net = anchor.instances[driver[0]][1]["A"]
+            driver = anchor.driver.get(net)
+        count = 0
+        front = [net]
+        while front:
+            for load, _ in anchor.loads.get(front.pop(), []):
+                if load != "port" and REPEATER.match(anchor.instances[load][0]):
+                    front.append(output_net(anchor, load))
+                else:
+                    count += 1
+        return count
+
+    registers = {name for name, _ in references if kept(name)}
+    registers |= {fed_register(name) for name in reconnected} - {None}
+    if not registers:
+        raise SystemExit("spare_eco: no register of the cone is in the layout")
+    points = [places[name] for name in sorted(registers)]
+    centre = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+
+    mask = (1 << PATTERN_BITS) - 1
+    leaf_values = {}
+
+    def leaves(key):
+        if key not in leaf_values:
+            leaf_values[key] = random.Random(f"1 {key}").getrandbits(PATTERN_BITS)
+        return leaf_values[key]
+
+    anchor_values = simulate(anchor, leaves, mask)
+    old_values = simulate(old, leaves, mask)
+    clock_nets = {net for _, pins in old.instances.values() for pin, net in pins.items() if pin in ("CLK", "GCLK")}
+    wanted = {}
+    for name in sorted({name for name, _ in references} | reconnected):
+        if kept(name):
+            continue
+        wanted[name] = anchor_values.get(output_net(anchor, name))
+    by_value = defaultdict(list)
+    values = set(wanted.values()) | {value ^ mask for value in wanted.values() if value is not None}
+    for net, value in old_values.items():
+        if value in values and value not in (0, mask) and net not in clock_nets:
+            by_value[value].append(net)
+
+    def nearest_point(nets, driver_only):
+        best = None
+        for net in nets:
+            ends = [old.driver[net]] + ([] if driver_only else old.loads.get(net, []))
+            for end, _ in ends:
+                if end != "port" and end in places:
+                    key = (manhattan(places[end], centre), end)
+                    if best is None or key < best:
+                        best = key
+        return best
+
+    # a register that the cone only reads is tapped where its value already runs nearest the cone, on its own net or
+    # on a buffered copy of it: a new branch leaves that pin, which need not be the register's own. A complement
+    # would need an inverter more, so it is not taken
+    found = {}
+    output_pins = defaultdict(set)
+    for name, pin in references:
+        output_pins[name].add(pin)
+    for name in sorted(registers & set(output_pins)):
+        master, pins = old.instances[name]
+        if name in reconnected or not output_pins[name] <= set(old.cells[master]["outputs"]):
+            continue
+        nets = {pins[pin] for pin in output_pins[name]}
+        values = {old_values.get(net) for net in nets} - {None, 0, mask}
+        nets |= {net for net, value in old_values.items() if value in values and net not in clock_nets}
+        point = nearest_point(sorted(nets), False)
+        if point and point[1] != name:
+            found[name] = ("nearest pin of its value", point[1], point[0])
+            places[name] = places[point[1]]
+    for name, value in wanted.items():
+        point = None
+        if value is not None and value not in (0, mask):
+            for rule, match in (("same function", value), ("complement", value ^ mask)):
+                point = nearest_point(sorted(by_value.get(match, [])), name in reconnected)
+                if point:
+                    break
+        if point is None and name in reconnected and fed_register(name):
+            rule, point = "register it feeds", (0, fed_register(name))
+        if point is None and tree_loads(output_net(anchor, name)) > TREE_LOADS:
+            rule, point = f"tree of {tree_loads(output_net(anchor, name))} loads", (0, None)
+        if point is None:
+            near = set()
+            front = {name}
+            seen = {name}
+            for _ in range(STAND_IN_DEPTH):
+                following = set()
+                for instance in front:
+                    for net in anchor.instances[instance][1].values():
+                        ends = anchor.loads.get(net, []) + ([anchor.driver[net]] if net in anchor.driver else [])
+                        for end, _ in ends:
+                            if end == "port" or end in seen:
+                                continue
+                            seen.add(end)
+                            if not anchor.sequential(end):
+                                following.add(end)
+                            elif kept(end):
+                                near.add(end)
+                front = following
+                if near:
+                    break
+            if not near:
+                raise SystemExit(f"spare_eco: no register of the layout lies near {name}")
+            rule, point = "nearest register", min((manhattan(places[end], centre), end) for end in near)
+        place = places[point[1]] if point[1] else centre
+        found[name] = (rule, point[1] or "centroid", manhattan(place, centre))
+        places[name] = place
+        old.instances[name] = anchor.instances[name]
+    return found, centre
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--patch", required=True, help="the functional patch as JSON")
@@ -241,9 +397,17 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the cone and its synthesis")
     parser.add_argument("--command", required=True, help="synthesis of the cone, given CONE_* in the environment")
     parser.add_argument("--prefix", default="eco")
-    parser.add_argument("--out", required=True, help="connections, as a Tcl dictionary")
+    parser.add_argument("--out", help="connections, as a Tcl dictionary")
     parser.add_argument("--report", required=True, help="the mapping, as reStructuredText")
+    parser.add_argument("--dry-run", action="store_true",
+                        help="map and record only, with spare flops on the core_clk and transport_clk branches too")
+    parser.add_argument("--anchor", help="netlist that the patch was made against, for cells that --old lacks")
+    parser.add_argument("--anchor-platform", help="platform of the --anchor netlist, when its macros differ")
+    parser.add_argument("--max-reach", type=float, help="exit 1 when a new connection is longer than this, in um")
     arguments = parser.parse_args()
+    if not arguments.out and not arguments.dry_run:
+        parser.error("--out is needed unless --dry-run is given")
+    ports = BRANCH_PORTS if arguments.dry_run else ()
 
     settings = read_platform(arguments.platform)
     cells = read_liberty(settings["slow_libs"].split() + settings["macro_libs"].split())
@@ -251,6 +415,13 @@ def main():
     old = Netlist(arguments.old, cells)
     sizes = read_sizes(settings["cell_lefs"].split() + settings["macro_lefs"].split())
     places, _ = read_components(arguments.def_file, sizes)
+    stand_ins = {}
+    if arguments.anchor:
+        anchor_cells = cells
+        if arguments.anchor_platform:
+            anchor_settings = read_platform(arguments.anchor_platform)
+            anchor_cells = read_liberty(anchor_settings["slow_libs"].split() + anchor_settings["macro_libs"].split())
+        stand_ins, stand_in_centre = stand_in_places(patch, old, Netlist(arguments.anchor, anchor_cells), places)
     spares = free_spares(old, places)
     spare_masters = sorted(spares)
     work = Path(arguments.work)
@@ -300,7 +471,8 @@ def main():
 
         gates = {}
         for flop in patch["flops"]:
-            sibling_gates = Counter(clock_gate(old, sibling) for sibling in flop["clock_siblings"] if sibling in old.instances)
+            sibling_gates = Counter(clock_gate(old, sibling, ports) for sibling in flop["clock_siblings"]
+                                    if sibling in old.instances)
             sibling_gates.pop(None, None)
             if not sibling_gates:
                 raise SystemExit(f"spare_eco: {flop['name']} has no clock gate among its siblings")
@@ -378,7 +550,7 @@ def main():
         def candidates(variable):
             kind = variable["kind"]
             if isinstance(kind, tuple):
-                return [name for name in spares["SDFHx1_ASAP7_75t_R"] if clock_gate(old, name) == kind[1]]
+                return [name for name in spares["SDFHx1_ASAP7_75t_R"] if clock_gate(old, name, ports) == kind[1]]
             return spares[kind]
 
         choice = [None] * len(variables)
@@ -568,7 +740,8 @@ def main():
     for net, (spare, output, _) in buffered.items():
         connections.append({"instance": spare, "pin": "A", "net": net_names[net]})
         connections.append({"instance": spare, "pin": "Y", "net": output})
-    Path(arguments.out).write_text(tcl({"connections": connections, "flops": flops})[1:-1] + "\n")
+    if arguments.out:
+        Path(arguments.out).write_text(tcl({"connections": connections, "flops": flops})[1:-1] + "\n")
 
     # the record: cells by kind against the free spares near the cone, flops on their gate, longest nets
     registers = best["registers"]
@@ -616,6 +789,19 @@ def main():
     report += [".. list-table::", "   :header-rows: 1", "", "   * - Register", "     - Spare", "     - Clock gate"]
     for flop in flops:
         report += [f"   * - ``{flop['register']}``", f"     - ``{flop['spare']}``", f"     - ``{flop['gate']}``"]
+    if stand_ins:
+        report += ["", "Gates of the patch stand at these cells of the layout, measured from the centroid of the cone's "
+                   f"registers ({stand_in_centre[0] / NM:.1f}, {stand_in_centre[1] / NM:.1f} um).", "",
+                   ".. list-table::", "   :header-rows: 1", "", "   * - Cell", "     - Rule", "     - Stands at",
+                   "     - From the centroid (um)"]
+        for name, (rule, point, distance) in stand_ins.items():
+            report += [f"   * - ``{name}``", f"     - {rule}", f"     - ``{point}``", f"     - {distance / NM:.1f}"]
+    if arguments.dry_run:
+        used_kinds = Counter(variable["master"] for variable in variables)
+        used_kinds.update(BUFFER_MASTER for _ in buffered)
+        report += ["", "Dry run, the layout is not changed. Spares taken by master: " +
+                   ", ".join(f"{master.replace('_ASAP7_75t_R', '')} {count}" for master, count in sorted(used_kinds.items()))
+                   + "."]
     Path(arguments.report).write_text("\n".join(report) + "\n")
 
     for label, count, free, close in rows:
@@ -624,6 +810,10 @@ def main():
           f"{REACH_MAX_UM:.0f} um")
     print(f"spare mapping: {len(buffered)} nets buffered")
     print("spare mapping: " + ("fits the reach bound" if not over else "does not fit the reach bound"))
+    if arguments.max_reach is not None and best["longest"] > round(arguments.max_reach * NM):
+        print(f"spare mapping: {sum(1 for item in lengths if item[0] > round(arguments.max_reach * NM))} connections "
+              f"longer than {arguments.max_reach:g} um")
+        return 1
     return 0
 
 

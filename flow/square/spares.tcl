@@ -248,12 +248,17 @@ foreach branch [lsort [dict keys $branch_net]] {
 }
 
 # the row write and slot select of the frame store are the release's new control, so they get the register
-# count of release 1.3's cone within reach, on their own branch
+# count of release 1.3's cone within reach, on their own branch. The frame parser's status data and the header
+# fields that it reports are where release 1.3's cone landed. A cone of that size (10 flops and about 80 gates)
+# keeps every connection within the reach bound only if its spares stand within about half of it of each other, and
+# the lattice and tile pools put clusters 16 um apart, so that fix area also gets whole clusters packed at its centre
 set reserved {}
 set fix_areas {
-    {u_frame_store.write_valid* u_frame_store.write_address* u_frame_store.write_slot* u_frame_store.read_slot*} 10
+    {u_frame_store.write_valid* u_frame_store.write_address* u_frame_store.write_slot* u_frame_store.read_slot*} 10 0
+    {u_frame_parser.st_data* u_frame_parser.dialnorm* u_frame_parser.held_dialnorm* u_frame_parser.service*
+        u_frame_parser.final_frame_fields*} 10 8
 }
-foreach {patterns wanted} $fix_areas {
+foreach {patterns wanted packed} $fix_areas {
     set points {}
     set votes {}
     foreach inst [$block getInsts] {
@@ -306,7 +311,16 @@ foreach {patterns wanted} $fix_areas {
         incr sum_x [lindex $point 0]
         incr sum_y [lindex $point 1]
     }
-    set index 0
+    for {set index 0} {$index < $packed} {incr index} {
+        lassign [lindex $offsets [expr {$index % [llength $offsets]}]] step_x step_y
+        lassign [on_rows [expr {$sum_x / [llength $points] + $step_x * $pool_step}] \
+            [expr {$sum_y / [llength $points] + $step_y * $pool_step}]] site_x site_y
+        dict set reserved [llength $sites] 1
+        lappend sites [list $site_x $site_y]
+        lappend flop_branches [list $branch $branch]
+        incr count 2
+    }
+    set index $packed
     while {$count < $wanted} {
         lassign [lindex $offsets [expr {$index % [llength $offsets]}]] step_x step_y
         lassign [on_rows [expr {$sum_x / [llength $points] + $step_x * $pool_step}] \

@@ -26,6 +26,8 @@ export PLATFORM_TCL SDC_FILE RESULTS_DIR FLOW_HOME
 # grade copies
 SIGNOFF_CONFIG ?= signoff/audio_decoder.toml
 FLOORPLAN_CHECK_ARGS ?=
+# behavioural models of the macros for the netlist simulations; the derivative's are in its patched copy
+MODEL_DIR ?= sim
 DESIGN_JSON ?= design.json
 PLATFORM_ARGS ?=
 LAYOUT_VIEWS ?= views_1_0
@@ -245,12 +247,12 @@ stage_margins: clock_skew
 # the routed netlist keeps the chains that placement stitched, with clock and hold buffers added
 scan_shift_final: $(RESULTS_DIR)/6_final.odb
 	SIMULATE=$(SIMULATE) BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh --netlist $(RESULTS_DIR)/6_final.v \
-	    --report $(LOG_DIR)/3_place.log --work $(TARGETS_DIR)/scan_shift $(SPARE_CHECK_OPTIONS)
+	    --report $(LOG_DIR)/3_place.log --work $(TARGETS_DIR)/scan_shift $(SPARE_CHECK_OPTIONS) --models $(MODEL_DIR)
 
 # typical parasitics come from the sign-off's own extraction
 idle_power: $(RESULTS_DIR)/6_final.odb
 	python3 scripts/idle_power.py $(RESULTS_DIR)/6_final.v --platform $(PLATFORM_TCL) --design $(DESIGN_JSON) \
-	    --spef $(BUILD_DIR)/signoff/parasitics/TT.spef --work $(TARGETS_DIR)/power
+	    --spef $(BUILD_DIR)/signoff/parasitics/TT.spef --work $(TARGETS_DIR)/power --models $(MODEL_DIR)
 
 # floorplan and scan targets, then the checks of the flow and of the floorplan on spoilt inputs
 check: $(RESULTS_DIR)/3_place.odb

@@ -66,7 +66,7 @@ def saif_duration_ps(path):
     raise CheckError(f"no duration in {path}")
 
 
-def simulate(netlist, work, design):
+def simulate(netlist, work, design, models):
     folder = work / "simulation"
     activity = work / "activity"
     for path in (folder, activity):
@@ -86,7 +86,7 @@ def simulate(netlist, work, design):
     workload = [entry.split() for entry in description["plusargs"] if entry.split()[0] == "+test=workload"]
     if len(workload) != 1:
         raise CheckError(f"{design} has no single +test=workload run")
-    sources = cell_models(folder) + sorted((ROOT / "sim").glob("*.sv")) + [copy, bench]
+    sources = cell_models(folder) + sorted(models.glob("*.sv")) + [copy, bench]
     files = folder / "files.f"
     files.write_text("\n".join(str(source) for source in sources) + "\n")
 
@@ -323,6 +323,7 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "power" / "idle_power")
     parser.add_argument("--activity", type=Path, help="use the busy.saif and idle.saif in this folder, no simulation")
     parser.add_argument("--design", type=Path, default=ROOT / "design.json", help="design description of the bench")
+    parser.add_argument("--models", type=Path, default=ROOT / "sim", help="behavioural models of the macros")
     arguments = parser.parse_args()
 
     netlist = arguments.netlist.resolve()
@@ -343,7 +344,7 @@ def main():
                     raise CheckError(f"no {window}.saif in {activity}")
             simulated = f"activity of {activity}"
         else:
-            activity, windows = simulate(netlist, work, arguments.design)
+            activity, windows = simulate(netlist, work, arguments.design, arguments.models)
             busy, idle = windows["busy"], windows["idle"]
             simulated = f"busy {busy[0]} to {busy[1]} ns, idle {idle[0]} to {idle[1]} ns of a passing workload run"
         check_traffic(activity)

@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: tests/scan_shift/run.sh [--inject] [--seed N] [--netlist FILE] [--report LOG | --no-report] [--work DIR]
-#        [--spares PREFIX [--chained-spares FILE]]
+#        [--spares PREFIX [--chained-spares FILE]] [--models DIR]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -12,6 +12,7 @@ work_dir=
 seed=1
 spares=
 chained=
+models=sim
 while [ $# -gt 0 ]; do
     case $1 in
         --inject) inject=1 ;;
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
         --work) work_dir=$2; shift ;;
         --spares) spares=$2; shift ;;
         --chained-spares) chained=$2; shift ;;
+        --models) models=$2; shift ;;
         *) echo "scan_shift: unknown option $1" >&2; exit 2 ;;
     esac
     shift
@@ -77,7 +79,7 @@ done
     echo "$kit_models"
     echo "$work/cells_L.v"
     echo "$work/cells_SL.v"
-    ls sim/*.sv
+    ls "$models"/*.sv
     echo "$simulated"
     echo "$work/scan_shift_tb.sv"
 } > "$work/files.f"

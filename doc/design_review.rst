@@ -142,3 +142,65 @@ testbench run or check that shows it on the design, and the table gives the resu
        only when a load of exactly 513 beats completes.
      - testbench runs ``transport_reset`` (a load cut after 256 beats, then frames refused with ``NO_TABLE``) and
        ``errors`` (a load of 300 beats, then a frame refused with ``NO_TABLE``)
+
+Review of the square-slot derivative
+------------------------------------
+
+The plan of the square-slot derivative (release 3.0) was reviewed in the same way before its design work, against the
+requirements, the plan and the specification and interface of the released design. Each finding below was shown with
+a failing case, and the plan was changed as listed. The numbers continue those of the reviews above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The plan took the square slot as ruling out the 166.6 um frame buffer. A die of 165.85 x 174.0 um (28,858 um2,
+       aspect 1.049) met the slot as then written (area at most 28,869 um2, aspect within 5%) and held the 2048x39
+       with its halo with 1.4 um to spare, so the outline did not call for the RTL change.
+     - medium
+     - The slot is a die of at most 169.9 um on each side, held by goals on die width, height and area. The memory
+       change is an input of its own, because the memory list of the target SoC holds the 256 x 256 macro in place of
+       the 2048-deep one.
+     - sign-off goals ``die_width_um``, ``die_height_um`` and ``die_area_um2``; the outline in the floorplan check
+       (``scripts/check_floorplan.py --plan square``, run by ``make square_check``)
+   * - 15
+     - All new logic of the derivative (gather register, row write, zero fill, slot select) is in the frame store,
+       which is never gated, while the plan hung spare flip-flops only on unit gates. A one-register fix to the row
+       write, mapped to a spare on the parser's gate, gets no clock edge while the first frame after idle is received
+       (up to 640 words, about 2,300 core cycles), before the descriptor opens that gate. The transport domain had no
+       spare flip-flops.
+     - medium
+     - Spares are sized for each clock branch, the ungated core branch and the transport tree included. At least ten
+       spare flip-flops on the ungated branch stand within 20 um of the gather control and the frame buffer pin edge,
+       and a few hang on the transport tree near the FIFO.
+     - the spare check by clock branch on the derivative's layout; dry-run mappings of release 1.3's held-dialnorm
+       cone and of a one-register fix to the row write onto the derivative's spares within the reach bound (run
+       record of the derivative's spares)
+   * - 16
+     - Stacked, the center RAMs need 88 and 93.2 um against a half core of 83 um, so each pair stands side by side,
+       with the pins of one macro facing the back of the other across two 2 um halos, which are keep-outs. The table
+       RAM on the inside lost the room for about 370 hold buffers on its 74 inputs, and its 139 signals had to cross
+       the FFT banks.
+     - low
+     - In each pair the macro with fewer inputs stands inside, and the gap is the two halos plus at least 2 um of
+       rows, counted in the band budget. The 266 inputs of the frame buffer get hold room at its pin edge.
+     - the floorplan check of keep-outs, pair order and pair rows; hold at FF on the macro inputs in the sign-off
+   * - 17
+     - The plan held the derivative to every target, one of which sets the outline from a starting utilization of
+       53%. By the plan's own figures the start was 56.6%, and 53% would need a die of about 175.4 um square
+       (30,770 um2), larger than the slot. On release 1.0's basis the same core gives about 51%.
+     - low
+     - The slot replaces the outline rule for the derivative, and the specification states the starting utilization
+       on release 1.0's basis (synthesized cells and Liberty macro areas over the core).
+     - the floorplan check's starting utilization on that basis
+
+No fault was found in the data through the new organization (legal frames fill whole rows, the last row is written
+before the descriptor, frame-too-long trips at beat 1,024, the slot register stays aligned under the write-first
+arbiter), nor in throughput, the read path, the pin pitch at the frame buffer edge, area, cell count, idle share,
+skew or IR drop.

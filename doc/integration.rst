@@ -845,3 +845,76 @@ Not modelled
 * The shift mode, power, noise and crosstalk are not modelled. The SPEF carries coupling capacitance for a top that
   times crosstalk flat.
 * The timing of the macros rests on their typical views.
+
+Release 3.0, square slot
+------------------------
+
+Release 3.0 is the derivative for an SoC with a square slot of 169.9 x 169.9 um and the 256 x 256 macro in its memory
+list (``doc/specification.rst``, Square-slot derivative). It has release 1.3's function, ports, clocks, modes, resets,
+port budgets and pin edges, and is a new base: all masks differ from release 1.3's. ``make views_3_0`` writes its
+views into ``build/square/views`` from the routed database in ``build/square``, and ``make views_3_0_check`` checks
+them as for the other releases. The views check passes 78 of 78 items on them. The top sees the following differences
+from release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.3
+   * - layout
+     - a die of 169.884 x 169.83 um (28,851 um2) against 135.0 x 213.84 um; 51,149 placed cells with 138 spare
+       clusters by clock branch; the frame buffer is one ``fakeram7_256x256`` (33.25 x 84.0 um) on the west edge from
+       the south edge up, and the other seven macros stand as ``doc/specification.rst`` gives them
+   * - abstract
+     - the new size, pin positions and obstructions; the same pin names, directions, layers and widths
+   * - netlist
+     - the same ports; a new netlist throughout, with ``u_frame_buffer.u_macro`` of master ``fakeram7_256x256``
+   * - parasitics, constraints, timing models
+     - new for the new layout, with the same port budgets at the same periods and the same kinds of arcs at each corner
+   * - supply
+     - ``VDD`` and ``VSS`` on M9 straps at the same pitch and offsets from the die's corner as in release 1.3, over the
+       new height
+
+.. list-table:: Pin positions of release 3.0 against release 1.3 (pin centres, um)
+   :header-rows: 1
+
+   * - Interface
+     - Edge and layer
+     - Release 1.3
+     - Release 3.0
+   * - clocks and resets
+     - north, M5
+     - x 63.5 to 64.4
+     - x 81.0 to 81.2
+   * - ``s_axis_*``
+     - west, M4
+     - y 172.8 to 176.2
+     - y 95.4 to 103.4
+   * - ``m_axis_*``
+     - east, M4
+     - y 116.9 to 123.6
+     - y 72.9 to 79.6
+   * - ``scan_*``
+     - south, M5
+     - x 53.5 to 67.3
+     - x 51.4 to 67.3
+
+.. list-table:: Figures of release 3.0 that the top reads, against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 3.0
+   * - mean ``core_clk`` arrival at the registers, SS, TT, FF
+     - 249.9, 183.8, 147.3 ps
+     - 233.4, 172.2, 138.8 ps
+   * - power in the workload window at TT, macros included
+     - 45.82 mW
+     - 46.40 mW
+
+The arrivals are taken as for release 1.3, from the per-sink files of the skew check with the spare flip-flops left
+out (8,525 registers, SS range 226.6 to 244.1 ps), and equal the sign-off's own mean arrivals. The SRAM clock pins
+average 239.5, 179.7 and 146.3 ps (estimates, from typical views). The spare clusters, the clock branch of each spare flip-flop and the spares in use are in
+``doc/spare_map_square.rst``, which the spare check of release 3.0 compares with its layout. The SoC feed points that
+the sign-off's IR check assumes for release 3.0 are given in ``doc/specification.rst`` (Pins and power grid of the
+derivative).

@@ -6,6 +6,10 @@ transport clock domain, and returns PCM channel blocks and status packets on a 6
 clock domain. Everything that can be seen at the ports is given here. The bitstream itself follows ATSC A/52, Digital
 Audio Compression (AC-3) Standard, sections 5 (syntax) and 7 (decoding).
 
+Release 3.0, the square-slot derivative, has exactly the ports, clocks, modes, resets, packet formats and status codes
+of release 1.3, and nothing else differs at its ports. Only the pin positions and the outline of the block change, and
+the integration notes give them.
+
 Ports
 -----
 

@@ -20,6 +20,30 @@ figures are the current hand-off's in the README (``README.rst``, Targets), its 
 (``doc/specification.rst``, Held dialnorm code), and its runs in ``runs/eco_dialnorm_hold.rst`` and
 ``runs/release_1_3.rst``.
 
+Open points
+~~~~~~~~~~~
+
+The following points are open or not robust in release 1.3:
+
+* The cone does not fit the spares' reach bound of 20 um. Only one of the frame parser's 13 spare flip-flops lies
+  within it of the registers that the cone reads and writes, and the longest new connections run 115.8 um. Timing
+  closes anyway, because the paths through the new logic start at the parser's registers (``runs/eco_dialnorm_hold.rst``).
+* The ECO changes M1 (vias onto spare pins), V1 to V6 and M2 to M7, since every net that it reads or unties is routed
+  again whole. Only the base layers and the power mesh (V7 to M9) are held.
+* The frame parser's gate keeps 3 free spare flip-flops, below the six that the specification asks of every gate, and
+  the free spares now reach every register within 54.4 um, against 20 um in release 1.2, so a second fix of this size
+  near the parser would not fit.
+* Hold at FF is +4.1 ps on ``scan_in[1]`` to the first flip-flop of chain 1 in the functional mode, as in release
+  1.2 (+3.4 ps).
+* The nets-rerouted goal was set at 156 from the first mapping and raised to 171 with the spare buffers that the
+  first sign-off asked for; the last mapping's own bound is 173 and it reroutes 160 nets.
+* None of the sign-off's drawn mutants falls in the new logic. Nine mutants of it made by hand were killed by the bench
+  on an earlier form of the RTL, which loaded the held codes with the status, and are not part of the project's
+  checks. The bench's ``core_reset`` case resets the core after nonzero held codes and checks that frames with code
+  0 then report 31 (added after the release, with the RTL unchanged).
+* The abstract holds the same pins, shapes and obstructions as release 1.2's, with the two supply pins written first,
+  so the file is not the same.
+
 Release 1.2, spare cells
 ------------------------
 
@@ -348,6 +372,7 @@ The following points are open or not robust in release 2.0:
   with its test enable inverted, which the clock gate check shows.
 * The points of release 1.0 on the equivalence check, hold at a chip top and the SRAMs' typical-only views hold for
   release 2.0 too.
+
 
 Release 1.1
 -----------

@@ -680,6 +680,352 @@ and M2 to M7: a routed net that the cone reads gains loads and is routed again w
 too, on any signal layer. The base layers (wells, implants, active, gate, contacts and the cells' own shapes, fill
 included) and the power mesh on V7, M8, V8 and M9 stay as in release 1.2.
 
+Square-slot derivative
+----------------------
+
+Release 3.0 is a derivative for an SoC that gives the engine a square slot of 169.9 x 169.9 um, the area of the
+released block, and whose memory list holds fakeram7_256x256 in place of the 2048-deep macro. The two are separate
+inputs. The 2048x39 could still be fitted into a die of 169.9 um with thin core margins, and the move of the frame
+buffer onto the 256 x 256 macro follows from the memory list alone. The function is that of release 1.3 at 900 MHz,
+with the same ports, clocks, modes, resets, constraints and pin edges. Every target of this specification applies
+except the rule that sets the outline from a starting utilization, which the slot replaces. The derivative is a new
+base in which all masks change. Its sources are those of release 1.3 with the derivative's change applied, and
+releases 1.0 to 1.3 and 2.0 still build to their checksums. The other macros keep their wrappers, organization and
+port owners.
+
+Frame buffer on 256 x 256
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.x
+     - Derivative
+   * - macro
+     - fakeram7_2048x39, 20.33 x 166.6 um
+     - fakeram7_256x256, 33.25 x 84.0 um
+   * - bank
+     - 1,024 words of one stream word each
+     - 128 rows of eight stream words each
+   * - stream word w of bank b
+     - address b x 1,024 + w
+     - row b x 128 + w / 8, slot s = w mod 8 in bits 32s + 31 to 32s
+   * - write
+     - one word per stream word
+     - one row per eight stream words, from the gather register
+   * - read
+     - the word
+     - the row, with the slot picked by read address bits registered with the request
+   * - port use by the frame store
+     - every cycle that takes a word
+     - at most one cycle in eight
+
+The macro has no write mask, and a row is written whole. The frame store keeps the first seven words of a row in a
+gather register of 224 bits (``u_gather[0:6]``, one 32-bit ``word`` per slot) and writes the row with the eighth.
+Each slot has its own clock gate, enabled only when a word arrives for that slot (``word_arrives`` with ``word_slot``
+equal to the slot), with ``scan_en`` as test enable. The frame store is never gated, and without these gates the 224
+flip-flops would be clocked in every idle cycle against the idle-power target. The gathered words have no reset,
+because the zero fill masks whatever an earlier packet left in them.
+
+A row is written when the eighth word of a row or the last word of a packet arrives (``row_write``). In the next
+cycle ``write_valid`` requests the port with the row address (``write_address``, the bank and beat bits 9 to 3), the
+slot of the arriving word (``write_slot``) and the word itself (``write_data``). ``fb_wdata`` takes the gathered words
+below ``write_slot``, ``write_data`` in that slot and zero above it. The partial last row of a packet is therefore
+written with its empty slots as zero, and before the frame's descriptor is passed, which keeps every reader off a row
+that is still being gathered. At 48 kHz every frame size in 16-bit words is a multiple of 16, so a frame of the
+right length fills whole rows. A transport reset or a packet error drops the gathered words with the packet. Words
+from beat 1,024 on are not written, as before, and bank capacity and the frame-too-long check do not change.
+
+The readers keep their 11-bit word addresses (``dq_fb_addr``, ``parser_fb_addr``). Bits 10 to 3 address the row, and
+bits 2 to 0 of the reader that the arbiter serves are registered in ``read_slot`` with the request. In the next
+cycle, when the macro read data are valid, ``read_slot`` selects the word from the row (``fb_row``) onto ``fb_rdata``,
+which the readers take as they took the 39-bit word. No reader is granted in a write cycle, and the slot registered
+then is never used. Readers keep no copy of a row, and every word read is a macro read as in releases 1.x. The 8:1
+select of 32 bits, the row assembly and the gather register are placed at the macro pin edge.
+
+Arbitration is unchanged, with the frame store write first, then the dequantizer, then the parser. Writing a row per
+eight words, the frame store takes the port on at most one cycle in eight. The first synthesis has 42,358 cells and
+9,116 registers against 41,279 and 8,889 for release 1.3. The 227 added registers are the gather register,
+``write_slot`` and ``read_slot``, less three address bits. The RTL was frozen after its first whole sign-off passed,
+and has not changed since.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is the slot. The core is the largest whole number of sites (0.054 um) and rows (0.27 um) that fits in
+169.9 um with a margin of at least 2 um on each side, which takes 38 sites (2.052 um) and 8 rows (2.16 um). That
+leaves 3,070 sites and 613 rows, a core of 165.78 x 165.51 um (27,438 um2) and a die of 169.884 x 169.83 um
+(28,851 um2). The sign-off holds the die to 169.9 um or less in width and height and 28,869 um2 or less in area.
+
+The starting utilization is given on the basis that set the outline of release 1.0, synthesized cells and Liberty
+macro areas over the core. The first synthesis has 6,027.1 um2 of standard cells and 7,911.7 um2 of macros, which
+gives 13,938.8 / 27,438 = 50.8%, and the floorplan check holds it to 53% or less. By their LEF outlines the macros
+take 8,079 um2.
+
+The core is 44 um shorter than in releases 1.x, and half of it is 82.8 um. Stacked, the exponent and pointer RAMs
+would need 88 um and the table RAM and FFT banks 93.2 um, so each group stands as a side-by-side pair. The two delay
+lines would need 172 um stacked and are staggered instead. Data still flows from west to east. Macro edges in y are
+snapped to the M4 pitch, on which the macro pins lie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_frame_buffer``
+     - west edge, from the south edge up
+     - mirrored, pins facing east
+   * - ``u_exponent_ram``
+     - north pair, west, top 16 um (clock root area and halo) below the top of the core
+     - pins facing west
+   * - ``u_pointer_ram``
+     - north pair, east (inside)
+     - pins facing west
+   * - ``u_table_ram``
+     - south pair, west (inside), from the south edge up
+     - mirrored, pins facing east
+   * - ``u_fft_bank[0:1]``
+     - south pair, east, stacked from the south edge up
+     - mirrored, pins facing east
+   * - ``u_delay_line[0]``
+     - east edge, north half, top at the top of the core
+     - pins facing west
+   * - ``u_delay_line[1]``
+     - south half, west of the output band, from the south edge up
+     - pins facing west
+
+Both macros of a pair have their pins on the same side, and the pins of the inside macro face the back of the other
+across the gap. The macro with fewer signal inputs stands inside, because its hold buffers have only the gap, which
+is the two 2 um halos plus 2 um of rows. Without the clock, the pointer RAM has 42 inputs against 74 for the
+exponent RAM, and the table RAM 74 against 146 for the two FFT banks. The 266 inputs of the frame buffer take their
+hold buffers from the west band at its pin edge. Each macro keeps its 2 um halo as a keep-out.
+
+Across the south half, where the bands are narrowest, the core width is made up of the frame buffer (33.25 um), a
+halo, the west band (30 um) and a halo, the south pair (16.72 + 6 + 16.72 um), a halo, the east band, a halo, the
+southern delay line (16.72 um), a halo and the output band (20 um). The east band is the remainder, 16.37 um. The
+north pair is 8.36 um narrower and the northern delay line stands on the east edge, so the transform has 46.7 um
+there. The west band is narrower than the 41.5 um of releases 1.x because the frame buffer covers only the
+southern 84 um of the west edge. Above its halo, over about 79 um of height, the west logic, the input FIFO and the
+transport clock tree have about 65 um up to the halos of the center pairs. The clock root area at the north center
+is 14 um high and holds the unit clock gates as before. The placement of release 3.0, spares included, has a worst
+setup slack of +68.8 ps at SS with ideal clocks, against the placement margin of 60 ps. A west band 4 um narrower
+with a wider channel west of the southern delay line gained placement slack but no global-route slack and crowded
+the channel's routing, so the bands above were kept.
+
+Pins and power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the edges of releases 1.x, and their positions follow the macros beside them. Pins on the west and
+east edges are on M4 and those on the north and south edges on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Span in the floorplan (um)
+   * - ``core_clk``, ``core_rst_n``, ``transport_clk``, ``transport_rst_n``
+     - north, center, over the clock root area
+     - x 81.0 to 81.3
+   * - ``s_axis_*``
+     - west, above the frame buffer, beside the input FIFO
+     - y 95.4 to 103.4
+   * - ``m_axis_*``
+     - east, south half, beside the southern delay line and the output band
+     - y 72.9 to 79.6
+   * - ``scan_*``
+     - south, between the frame buffer and the column of the table RAM
+     - x 51.4 to 67.3
+
+The power grid is that of release 1.2, with the same layers, widths and pitches laid out over the new outline. The
+frame buffer joins it from its M4 supply pins through M5, and for static IR drop it is taken at the power of its
+Liberty view and 1.5 mW more, like the other macros. The SoC feed points stay on the M9 straps, no denser than one
+every 40 um in each direction, and are re-derived for the new outline: VDD at x = 9.252, 49.252, 89.252 and
+129.252 um, VSS at x = 6.052, 46.052, 86.052 and 126.052 um, each at y = 4.9, 44.9, 84.9, 124.9 and 164.9 um
+(five heights 40 um apart about the die's middle), which gives 20 points a net as for releases 1.x.
+
+Routing layers, clock structure, scan chains and the platform and stage margins of the flow are those of release
+1.2. The RC table fitted on releases 1.x is kept if the correlation targets hold on the routed layout of the
+derivative, and is fitted again on it if they do not. On the derivative's routed layout the wire-delay error is 7.3%
+and the total capacitance error -3.8%, so the table is kept.
+
+Spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries spare cells in its base layers, in clusters of release 1.2's content, with the same naming,
+ties and do-not-touch marks (see Spare cells). It changes where the clusters stand and which clock each spare
+flip-flop takes. Release 1.3 showed that a lattice spread evenly over the die leaves too few spares where a fix
+lands. Its cone had one spare flip-flop of the frame parser's gate within reach of its registers, and its longest
+connections ran 116 um.
+
+A spare flip-flop hangs on one of three kinds of clock branch:
+
+* the gated clock of a unit gate (``u_gate_*``)
+* the ungated core branch (the ``core_clk`` port net)
+* the transport tree (the ``transport_clk`` port net)
+
+A flip-flop on a unit gate gets no clock edge while its gate is closed. With no frame pending only the FIFO's read
+side, the frame store and ``decoder_control`` are clocked, so a fix there needs flip-flops on the core branch. The
+frame store is never gated and its gather slots' own gates only enable data words, so their registers count to the
+core branch. A fix to the FIFO's write side (``u_stream_input``) needs flip-flops on the transport tree.
+
+Fixes land in control logic, so the spares are sized from the control registers of each branch. A control register
+is one of a bus of at most 8 bits (state, flags, counters, codes and selects). The sizing case is release 1.3's cone
+as mapped on release 1.2. Its first synthesis variant took 10 registers, 21 AO32, 19 inverters, 10 OAI22, 8 AND2, 7
+NOR2, 4 AO21 and 3 NAND2. A cluster holds one OAI22, so the cone needs 10 clusters within reach of its registers. In
+the derivative's placement 381 control registers lie within 20 um of the cone's seven base registers, and 252 of them
+belong to the frame parser. That gives one cluster for every 38 control registers, taken as 32 so that tiles with few
+control registers still round up to a cluster, and one spare flip-flop for every 25 control registers of a branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - clusters in a tile's pool
+     - control registers of the 16 um tile / 32, rounded
+   * - spare flip-flops of a branch
+     - control registers of the branch / 25, rounded up, at least 6
+   * - core flip-flops within 20 um of the row write and slot select
+     - at least 10
+   * - clusters packed at the frame parser's status and header fields
+     - 8, 3 um apart, both flip-flops on the parser's gate
+   * - flip-flop of a register's own branch
+     - within 20 um of every register
+   * - spare share
+     - at most 6% of the block's cells and 4% of its cell area
+
+The release 1.2 checkerboard of 16 um pitch stays as the base, so every register has a gate of each kind within
+16 um. On top of it, every 16 um tile gets a pool at the centroid of its control registers, with clusters 3 um
+apart. The first flip-flop of a site takes the branch with the most control registers within 16 um. The second takes
+the runner-up only when the runner-up has more than half of the first branch's registers, and otherwise the first
+branch again. A branch below its share takes flip-flops over from branches above theirs, at the sites where it has
+the most registers. The row write (``write_valid``, ``write_address`` and ``write_slot``) and the slot select
+(``read_slot``) are the release's new control, so they then take core flip-flops at the sites within reach until 10
+stand there, or get sites of their own. A register with no flip-flop of its branch within 16 um takes the second
+flip-flop of the nearest site whose two flip-flops share a branch with flip-flops to spare, and failing that a site
+next to it. Sites are planned 4 um inside the bound for the spread of a cluster in legalization, as in release 1.2.
+
+The row write's fix area takes flip-flops only. The frame parser's status data and the header fields that it
+reports (``st_data``, ``dialnorm``, ``held_dialnorm_*``, ``service`` and ``final_frame_fields``) are where release
+1.3's cone landed, and a cone of that size keeps every new connection within 20 um only if its spares stand within
+about 10 um of each other. The lattice and the tile pools put clusters 16 um apart, so that fix area also gets 8 whole
+clusters packed 3 um apart at the centroid of those registers, with both flip-flops on the parser's gate.
+
+The spare share is bounded at 6% of the block's cells and 4% of its cell area, twice release 1.2's bounds, because
+the pools and fix areas by branch about double the lattice's count. The routed derivative has 138 clusters: 40 on
+the lattice, 53 in control pools, 8 packed at the parser's fix area and 37 for the row write and for registers that
+were out of reach. The spares take 2,760 of 51,149 cells (5.40%) and 299.8 of 7,519.0 um2 of cell area (3.99%), so the
+area share stands at its bound. The worst distance from a register to a spare gate of any kind is 16.6 um, and 12
+core flip-flops stand within 20 um of the row write and slot select registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Control registers
+     - Spare flip-flops
+     - Worst reach to a flip-flop of the branch (um)
+   * - core (ungated)
+     - 516
+     - 103
+     - 17
+     - 14.1
+   * - transport
+     - 591
+     - 31
+     - 9
+     - 16.1
+   * - ``allocation_lane[0]``
+     - 1,114
+     - 203
+     - 29
+     - 15.1
+   * - ``allocation_lane[1]``
+     - 1,114
+     - 203
+     - 25
+     - 16.3
+   * - ``config_loader``
+     - 239
+     - 37
+     - 10
+     - 16.0
+   * - ``exponent_decoder``
+     - 250
+     - 177
+     - 16
+     - 12.7
+   * - ``frame_parser``
+     - 1,038
+     - 642
+     - 67
+     - 15.8
+   * - ``inverse_transform``
+     - 3,026
+     - 217
+     - 63
+     - 16.1
+   * - ``mantissa_dequantizer``
+     - 892
+     - 196
+     - 32
+     - 16.7
+   * - ``pcm_output``
+     - 336
+     - 20
+     - 8
+     - 13.8
+
+Two changes are mapped onto the free spares of the routed derivative without changing the layout (``make
+square_spare_dry_run``, which fails on any new connection over 20 um): release 1.3's held dialnorm cone, and one
+register that delays the row write's ``write_valid`` and holds the frame buffer's chip enable a cycle longer. The cone
+was made against release 1.2's netlist, whose registers keep their names in the derivative while its gates do not.
+Both netlists are therefore simulated on the same register values. Each gate that the cone names stands at the cell
+nearest the cone's registers on a net of the derivative with the same function, and a rewired gate that has no such
+net stands at the register that it feeds. A register that the cone only reads is tapped at the pin nearest the cone
+of any net that carries its value, buffered copies included, since a new branch can leave the net there. A complement
+is not taken, because it would need an inverter more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spares used
+     - Longest connection (um)
+     - Connections over 20 um
+   * - release 1.3's held dialnorm cone
+     - 10 SDFHx1 on the frame parser's gate, 32 AO32, 17 INV, 7 NOR2, 6 NAND2, 5 AND2
+     - 19.6
+     - 0 of 228
+   * - one register that delays ``write_valid`` and holds the chip enable a cycle longer
+     - 1 SDFHx1 on the core branch, 1 INV, 1 AND2, all of one cluster
+     - 6.3
+     - 0 of 5
+
+Both fit the reach bound. Without the packed clusters, on the first spare set of 126 clusters, the cone took 9 of
+238 connections over the bound (33.1 um), because its AO32 spread over clusters up to 44 um apart.
+
+Names of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - release
+     - 3.0
+   * - sign-off configuration
+     - ``signoff/audio_decoder_square.toml``, with the limits in ``signoff/audio_decoder_square.limits.toml``
+   * - build folder
+     - ``build/square``
+   * - frame buffer wrapper
+     - ``sram_256x256``
+
 Targets
 -------
 

@@ -572,6 +572,50 @@ tree. The records beside this file describe the runs that decided something.
      - 5.2%
      - release_1_3.rst
 
+   * - square 1
+     - f262e44
+     - detailed route, sign-off without the bench
+     - +36.6 (+47.1 sign-off)
+     - 0
+     - +10.3 (+10.4 sign-off, FF)
+     - 2
+     - 0
+     - 7,238.5
+     -
+     - square_floorplan.rst
+   * - square 2
+     - cfa5f82
+     - detailed route, whole sign-off, targets
+     - +23.1 (+34.2 sign-off)
+     - 0
+     - +10.2 (+10.1 sign-off, FF)
+     - 2
+     - 0
+     - 7,494.2
+     - 6.7%
+     - square_floorplan.rst, square_closure.rst
+   * - square 3
+     - cfa5f82, band settings on the command line
+     - global route (trial)
+     - +46.2
+     - 0
+     - +10.7
+     - 4
+     -
+     -
+     -
+     - square_floorplan.rst
+   * - square 4
+     - 32a1934
+     - detailed route, whole sign-off, targets, spare dry runs
+     - +16.9 (+26.3 sign-off)
+     - 0
+     - +10.3 (+10.2 sign-off, FF)
+     - 35
+     - 0
+     - 7,519.0
+     - 7.3%
+     - square_closure.rst, square_spares.rst
 The ECO runs start from the routed database of release 1.0 (hold runs: release 1.2) and do not place or route anything
 else, so they have no overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
 after the clock tree, and the standard-cell area without the 8,673 um2 of macros. The wire delay error is the median
@@ -579,7 +623,8 @@ over the 500 worst setup paths of the global-route estimate with the table that 
 layout tool. Up to final 2 the measurement routed the placement again, and from base 3 on it reads the flow's own
 guides (runs base 3, mesh 1 and mesh 2 give both, in that order). Runs correlation 0 and correlation 2 of the
 correlation record are the layouts of routed 5 and final 2. Runs base 3 to mesh 4 went as far as the targets'
-extraction and the correlation and margin checks, without sign-off.
+extraction and the correlation and margin checks, without sign-off. For the square runs the overflow is the count that
+the global route's last incremental pass printed, and their detailed routes have no violations.
 
 Other records: ``lane_count.rst`` (cell counts and throughput for one to three lanes), ``netlist_reading.rst`` (a
 delay-line construct read differently by the mutant check's netlist), ``first_signoff.rst`` (the IR drop and port
@@ -592,4 +637,7 @@ release build from a fresh clone), ``eco_dialnorm.rst`` (the functional ECO of r
 release 2.0), ``release_2_0.rst`` (the build of release 2.0 from a fresh clone), ``spare_cells.rst`` (the spare
 clusters of release 1.2 and the rule for their clock gates), ``release_1_2.rst`` (the build of release 1.2 from a
 fresh clone), ``eco_dialnorm_hold.rst`` (the metal-only ECO of release 1.3 from the spares) and ``release_1_3.rst``
-(the build of release 1.3 from a fresh clone).
+(the build of release 1.3 from a fresh clone), ``square_floorplan.rst`` (the first synthesis, floorplan and band trial of
+the square-slot derivative), ``square_spares.rst`` (its spares by clock branch and the dry runs),
+``square_closure.rst`` (its sign-off and worst paths by class) and ``release_3_0.rst`` (the build of release 3.0 from a
+fresh clone).

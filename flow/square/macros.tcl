@@ -64,9 +64,21 @@ proc snap_up {y} {
     expr {ceil($y / $::pin_pitch - 1e-6) * $::pin_pitch}
 }
 
+# a macro that would overlap the halos of one placed before it stops the floorplan, since the bands that set the
+# positions are settings
+set placed_boxes {}
 proc place {inst x y orientation} {
+    lassign [macro_size $inst] width height
+    foreach {name box} $::placed_boxes {
+        lassign $box left bottom right top
+        if {$x < $right + 2 * $::halo && $x + $width > $left - 2 * $::halo
+                && $y < $top + 2 * $::halo && $y + $height > $bottom - 2 * $::halo} {
+            error "illegal macro placement: [$inst getName] within two halos of $name"
+        }
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
+    lappend ::placed_boxes [$inst getName] [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
 
 # a column of macros from a bottom edge up, each a halo pair above the one below

@@ -284,8 +284,8 @@ include eco/dialnorm.mk
 include flow/grade_1ghz.mk
 include flow/spares.mk
 
-# the netlists, DEFs and GDS of releases 1.0, 1.1, 1.2 and 2.0 as released
-release_checksums: $(BUILD_DIR)/final.gds $(ECO_BUILD)/final.gds grade_1ghz spares
+# the netlists, DEFs and GDS of releases 1.0, 1.1, 1.2, 2.0 and 3.0 as released
+release_checksums: $(BUILD_DIR)/final.gds $(ECO_BUILD)/final.gds grade_1ghz spares square
 	sha256sum --strict --check runs/release_checksums.sha256
 include eco/dialnorm_hold.mk
 include flow/square.mk

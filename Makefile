@@ -202,7 +202,7 @@ $(BUILD_DIR)/final.png: $(STAMP_DIR)/final_image | $(RESULTS_DIR)/6_final.odb
 	DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# releases 1.0, 1.1, 1.2 and 2.0 rebuilt to their release checksums, and the newest release of each product, 1.3 at
+# releases 1.0, 1.1, 1.2, 2.0 and 3.0 rebuilt to their release checksums, and the newest release of each product, 1.3 at
 # 900 MHz, 2.0 at 1 GHz and the square-slot derivative 3.0, signed off under the release bars with the target checks
 # that the sign-off does not make. The six whole sign-offs one after another would take about six hours, so
 # signoff_all is a target of its own

@@ -616,6 +616,19 @@ tree. The records beside this file describe the runs that decided something.
      - 7,519.0
      - 7.3%
      - square_closure.rst, square_spares.rst
+   * - release 3.0
+     - def41c0, fresh clone
+     - six layouts, releases 1.0, 1.1, 1.2 and 2.0 to their checksums, release bars and targets of 1.3, 2.0 and 3.0,
+       spare checks and dry runs, views
+     - +16.9 (+26.3 sign-off)
+     - 0
+     - +10.3 (+10.2 sign-off, FF)
+     - 35
+     - 0
+     - 7,519.0
+     - 7.3%
+     - release_3_0.rst
+
 The ECO runs start from the routed database of release 1.0 (hold runs: release 1.2) and do not place or route anything
 else, so they have no overflow of their own. Routed runs give the flow's own slack at the slow corner with extracted parasitics, hold over the slow and fast corners
 after the clock tree, and the standard-cell area without the 8,673 um2 of macros. The wire delay error is the median
